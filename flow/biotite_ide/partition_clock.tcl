@@ -11,11 +11,7 @@
 # Left on the net, the partitions went onto the tree builder's macro tree with the clock gates,
 # and the register tree was delayed 250 ps past the gates (C2, 527 ps of skew).
 
-# The SDC as the flow writes it no longer sources the sign-off's clock arrival helpers, which
-# measure here as the port budgets do.
-if {[info commands ::clock_arrival::at_vertex] eq ""} {
-  source /opt/signoff/sdc.tcl
-}
+source $::env(PROJECT_DIR)/flow/biotite_ide/clock_lib.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,23 +19,11 @@ set dbu [$block getDbUnitsPerMicron]
 set ::repeater_master [$db findMaster BUFx12_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set ::spacing [expr {round(120.0 * $dbu)}]
-set slow [lindex $::env(CORNERS) 0]
+set slow $::clock_corner
 set fast [lindex $::env(CORNERS) end]
 
 if {![info exists ::partition_clock_pins] || ![llength $::partition_clock_pins]} {
   error "partition_clock.tcl: clock.tcl took no partition clock pin off the net"
-}
-
-proc clock_buffer {master name input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $output
 }
 
 # Repeaters every 120 um along an L from one point to another, vertical leg first or
@@ -73,56 +57,6 @@ proc clock_chain {name net from to first} {
     set net [clock_buffer $::repeater_master ${name}_$index $net $x $y]
   }
   return $net
-}
-
-# A buffer put in ahead of an input pin, beside it, driving it alone.
-proc delay_ahead {name iterm master} {
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  $iterm disconnect
-  set output [clock_buffer $master $name $net [expr {$x - [$master getWidth]}] $y]
-  $iterm connect $output
-}
-
-# The latency in a partition's Liberty view (SS unless named): midway between the early and the late
-# clock tree path of its clock pin, for a rising edge, in ps.
-proc view_latency {master pin {files SLOW_LIB_FILES} {suffix SS}} {
-  foreach file $::env($files) {
-    if {[file tail $file] ne "${master}_$suffix.lib"} continue
-    set text [exec cat $file]
-    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-      error "$file: time unit is not 1ps"
-    }
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-      error "$file: no pin $pin"
-    }
-    set times {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-      if {![regexp -start $start "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
-          $text -> value]} {
-        error "$file: no $kind rise value for $pin"
-      }
-      lappend times $value
-    }
-    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-  }
-  error "no Liberty view ${master}_$suffix.lib among $files"
-}
-
-# Arrival of a rising clock at a pin, midway between early and late, in ps at each corner.
-proc rise_arrival {pin_name} {
-  set vertex [lindex [[lindex [get_pins $pin_name] 0] vertices] 0]
-  set found [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $found clk]} {
-    error "no clock arrival at $pin_name"
-  }
-  return [dict map {corner seconds} [dict get $found clk] {sta::time_sta_ui $seconds}]
-}
-
-proc update_clock_timing {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
 }
 
 # FEED
@@ -201,49 +135,13 @@ foreach spoke $spokes {
   set pin_name [$inst getName]/[[$iterm getMTerm] getName]
   set latency [view_latency [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
   set local_input [[$block findInst clk_${name}_local] findITerm A]
-  lappend feeds [list $pin_name $latency $local_input $name]
+  lappend feeds [list $pin_name $latency $local_input]
   puts [format "Partition clock %s: view latency %.1f ps at SS" $pin_name $latency]
 }
 
 # TIMING OF THE FEED
 set_propagated_clock [all_clocks]
-update_clock_timing
-
-proc partition_times {feeds corner} {
-  set times {}
-  foreach feed $feeds {
-    lassign $feed pin_name latency
-    lappend times [expr {[dict get [rise_arrival $pin_name] $corner] + $latency}]
-  }
-  return $times
-}
-
-# The partitions line up with the latest of them, a delay buffer (about 25 ps at SS) at a time,
-# to within 15 ps.
-# Each new buffer goes in ahead of the last one on its spoke.
-set heads {}
-foreach feed $feeds {
-  lassign $feed pin_name latency local_input name
-  dict set heads $name $local_input
-}
-set added 0
-for {set round 0} {$round < 40} {incr round} {
-  set times [partition_times $feeds $slow]
-  set latest [tcl::mathfunc::max {*}$times]
-  puts "  line-up round $round: [lmap time $times {format %.1f $time}] ps"
-  set moved 0
-  foreach feed $feeds time $times {
-    set name [lindex $feed 3]
-    if {$latest - $time > 15.0} {
-      delay_ahead clk_${name}_delay_$added [dict get $heads $name] $delay_master
-      dict set heads $name [[$block findInst clk_${name}_delay_$added] findITerm A]
-      incr added
-      set moved 1
-    }
-  }
-  if {!$moved} break
-  update_clock_timing
-}
+clock_timing
 
 # The top's registers: a delay at the root of their tree, between the port and the tree.
 set tree_sinks {}
@@ -263,52 +161,9 @@ set root_driver [odb::dbInst_create $block $::repeater_master clk_tree_root]
 [$root_driver findITerm Y] connect $root_net
 $root_driver setLocation [lindex $port_point 0] [lindex $port_point 1]
 $root_driver setPlacementStatus PLACED
-set root_input [$root_driver findITerm A]
-update_clock_timing
 
-# A delay at the root moves every register of the tree alike, so the registers' mean is measured
-# once and then followed by the arrival at the root buffer.
-set registers [mean_clock_arrival clk $slow]
-set root_pin [$root_driver getName]/A
-set root_offset [expr {$registers - [dict get [rise_arrival $root_pin] $slow]}]
-puts [format "Partition clock feed: top registers' mean arrival %.1f ps before the root delay" $registers]
-set root_delays 0
-for {set round 0} {$round < 40} {incr round} {
-  set latest [tcl::mathfunc::max {*}[partition_times $feeds $slow]]
-  set registers [expr {$root_offset + [dict get [rise_arrival $root_pin] $slow]}]
-  puts [format "  root delays %d: registers %.1f ps, latest partition %.1f ps" $root_delays $registers $latest]
-  if {$latest - $registers <= 15.0} break
-  delay_ahead clk_tree_delay_$root_delays $root_input $delay_master
-  set root_input [[$block findInst clk_tree_delay_$root_delays] findITerm A]
-  incr root_delays
-  update_clock_timing
-}
-
-# Where the top's tree is the later, the trunk takes the delay, for every partition at once.
-set trunk_input [[$block findInst clk_partition_feed] findITerm A]
-set trunk_delays 0
-for {set round 0} {$round < 40} {incr round} {
-  set earliest [tcl::mathfunc::min {*}[partition_times $feeds $slow]]
-  set registers [expr {$root_offset + [dict get [rise_arrival $root_pin] $slow]}]
-  puts [format "  trunk delays %d: registers %.1f ps, earliest partition %.1f ps" $trunk_delays $registers $earliest]
-  if {$registers - $earliest <= 15.0} break
-  delay_ahead clk_partition_delay_$trunk_delays $trunk_input $delay_master
-  set trunk_input [[$block findInst clk_partition_delay_$trunk_delays] findITerm A]
-  incr trunk_delays
-  update_clock_timing
-}
-
+lassign [line_up $feeds [$root_driver findITerm A] [[$block findInst clk_partition_feed] findITerm A] \
+  $delay_master] added root_delays trunk_delays
 puts "Partition clock feed: $added delay buffers on spokes, $root_delays at the root of the\
   register tree, $trunk_delays on the trunk"
-foreach {corner files suffix} [list $slow SLOW_LIB_FILES SS $fast FAST_LIB_FILES FF] {
-  puts [format "  %s: top registers' mean arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
-  foreach feed $feeds {
-    lassign $feed pin_name
-    lassign [split $pin_name /] inst_name pin
-    set master [[[$block findInst $inst_name] getMaster] getName]
-    set arrival [dict get [rise_arrival $pin_name] $corner]
-    set latency [view_latency $master $pin $files $suffix]
-    puts [format "  %s: %s at %.1f ps, its registers at %.1f ps" $corner $pin_name $arrival \
-      [expr {$arrival + $latency}]]
-  }
-}
+report_feed $feeds

@@ -3,8 +3,27 @@
 # edges at GHASH's pin edge, with 23% of the resources in use over the die.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
-# REPAIR
-# The repair after the global route is skipped. In C5 its setup repair took ten minutes to go
-# from -149.3 to -148.3 ps, and its hold repair then stood for over twenty minutes at 350
-# buffers of 3,320 misses, and was stopped.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# CLOCK TREE, THEN REPAIR
+# The flow's repair after the global route starts with repair_design_helper, on the global
+# route's parasitics. Ahead of it the tree is levelled again on those parasitics
+# (grt_balance.tcl), and the SDC is read again, so that the port budgets follow the new mean
+# clock arrival. Without that (C5) the setup repair took ten minutes to go from -149.3 to
+# -148.3 ps, and its hold repair then stood for over twenty minutes at 350 buffers of 3,320
+# misses. The hold buffers HB1xp67 to HB4xp67 are freed again for this repair, as after the tree
+# (post_cts.tcl), since the flow bars every xp cell once more after the global route.
+rename repair_design_helper flow_repair_design_helper
+proc repair_design_helper {args} {
+  source $::env(PROJECT_DIR)/flow/biotite_ide/grt_balance.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(BLOCK_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  puts [format "After levelling on the global route: setup %.1f ps, hold %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  flow_repair_design_helper {*}$args
+}
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper {args} {
+  flow_repair_timing_helper -max_buffer_percent 40 {*}$args
+}

@@ -50,8 +50,8 @@ global-route-$(top): $(BUILD)/$(top)/global_route.done
 top_back_end = $(top_orfs) DESIGN_CONFIG=$(CURDIR)/flow/biotite_ide/back_end.mk
 top_route = $(call orfs_route,$(top)) NUM_CORES=8 BLOCK_CONFIG=$(CURDIR)/flow/biotite_ide/back_end.mk
 
-$(eval $(call stamp,$(top),cts,$(addprefix flow/biotite_ide/,clock.tcl post_cts.tcl tree_balance.tcl partition_clock.tcl back_end.mk) flow/lib/post_cts.tcl))
-$(eval $(call stamp,$(top),route,flow/lib/route.mk flow/lib/supplies.tcl flow/biotite_ide/pre_grt.tcl))
+$(eval $(call stamp,$(top),cts,$(addprefix flow/biotite_ide/,clock.tcl post_cts.tcl tree_balance.tcl partition_clock.tcl clock_lib.tcl back_end.mk) flow/lib/post_cts.tcl))
+$(eval $(call stamp,$(top),route,flow/lib/route.mk flow/lib/supplies.tcl $(addprefix flow/biotite_ide/,pre_grt.tcl grt_balance.tcl clock_lib.tcl)))
 $(eval $(call stamp,$(top),final,flow/lib/final.tcl flow/biotite_ide/final.tcl flow/lib/vt_swap.tcl flow/lib/vt_footprint.tcl))
 
 $(BUILD)/$(top)/cts.done: $(BUILD)/$(top)/place.done $(BUILD)/$(top)/cts.inputs \
