@@ -107,13 +107,15 @@ proc delay_ahead {name iterm master} {
 }
 
 # GROUPS
-# A register belongs to the buffer (or clock gate) that drives its clock pin, and the group is
-# adjusted at that cell's clock input. An SRAM's clock pins, once post_cts.tcl has hung them on
-# the tree, form the group of the buffer that drives them. Groups were first formed at the clock
-# gate above a register, but the trees below the gates are themselves uneven: on C5's global
-# route two leaves below one gate stood 109 ps apart at FF, which no delay at the gate mends.
+# In MODE gate, a register belongs to the clock gate above it, or else to the buffer that drives
+# it; in MODE leaf, always to the cell that drives its clock pin. The group is adjusted at that
+# gate's or cell's clock input. An SRAM's clock pins, once post_cts.tcl has hung them on the
+# tree, form the group of the buffer that drives them. Gate groups keep each gate clocked with
+# its registers, for its enable's setup; but the trees below the gates are uneven themselves:
+# on C5's global route two leaves below one gate stood 109 ps apart at FF, which no delay at
+# the gate mends. So gate groups are levelled first and leaf groups after them.
 # {owner {latency ...}}.
-proc tree_groups {} {
+proc tree_groups {mode} {
   set sinks {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set inst [db_inst_of $pin]
@@ -133,7 +135,20 @@ proc tree_groups {} {
   foreach {iterm latency} $sinks {
     set leaf [tree_driver $iterm]
     if {$leaf eq ""} continue
-    dict lappend groups [$leaf getName] $latency
+    set owner $leaf
+    if {$mode eq "gate"} {
+      set cell $leaf
+      while {$cell ne ""} {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+          set owner $cell
+          break
+        }
+        set input [clock_input $cell]
+        if {$input eq ""} break
+        set cell [tree_driver $input]
+      }
+    }
+    dict lappend groups [$owner getName] $latency
   }
   return $groups
 }
@@ -158,13 +173,16 @@ proc insert_delay {iterm count master prefix} {
 }
 
 # A late group's input is fed by a new buffer (MASTER) from the first ancestor net that is early
-# by its lateness and the new buffer's own delay (about 30 ps).
+# by its lateness and the new buffer's own delay (about 30 ps), or else from the earliest one
+# below the nearest clock gate above it.
 proc move_up {iterm lateness master prefix} {
   set block [ord::get_db_block]
   set target [expr {[iterm_arrival $iterm] - $lateness - 30.0}]
   set source ""
   set cell [tree_driver $iterm]
   while {$cell ne ""} {
+    # Never above a clock gate: the group would lose its gating.
+    if {[string match ICG* [[$cell getMaster] getName]]} break
     set input [clock_input $cell]
     if {$input eq ""} break
     set source [$input getNet]
@@ -250,52 +268,66 @@ proc move_late_branches {master prefix} {
 }
 
 # LEVELLING
-# Every group is delayed, one delay buffer (MASTER, about 25 ps) a step, to within 15 ps of the
-# latest group as the first pass finds it, in up to PASSES passes. The target stays fixed: on
-# the global route each pass's rerouted nets made the latest group later again, and a target
-# that followed it rose 44 ps in four passes. Returns the number of buffers added.
-proc level_groups {master prefix passes} {
+# Groups of MODE (gate or leaf) are levelled to TARGET, by default the 90th percentile of the
+# sinks' arrivals as the first pass finds them. Groups
+# more than 15 ps after it are fed once from further up the tree (move_up, with MOVE_MASTER);
+# groups more than 15 ps before it are delayed, one delay buffer (MASTER, about 25 ps) a step,
+# in up to PASSES passes. The target stays fixed: on the global route each pass's rerouted nets
+# made the latest group later again, and a target that followed the latest rose 44 ps in four
+# passes. Nor is it the latest group: after C6's tree one leaf came 180 ps after the rest, and
+# every other group would have been delayed to it. Returns the buffers added and the target.
+proc level_groups {master move_master prefix passes mode {target ""}} {
   set block [ord::get_db_block]
   set added 0
   clock_timing
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set groups [tree_groups]
+    set groups [tree_groups $mode]
     set means {}
+    set all {}
     dict for {name latencies} $groups {
       dict set means $name [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+      lappend all {*}$latencies
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    if {$pass == 1} {
-      set target $latest
+    if {$target eq ""} {
+      set all [lsort -real $all]
+      set target [lindex $all [expr {int(0.9 * ([llength $all] - 1))}]]
     }
     set work {}
+    set late {}
     dict for {name time} $means {
-      if {$target - $time <= 15.0} continue
-      lappend work $name [expr {max(1, round(($target - $time) / 25.0))}]
+      if {$target - $time > 15.0} {
+        lappend work $name [expr {max(1, round(($target - $time) / 25.0))}]
+      } elseif {$pass == 1 && $time - $target > 15.0} {
+        lappend late $name [expr {$time - $target}]
+      }
     }
-    puts [format "Top tree, pass %d: %d groups from %.1f to %.1f ps, target %.1f ps, %d groups delayed" \
-      $pass [dict size $groups] $earliest $latest $target [expr {[llength $work] / 2}]]
-    if {![llength $work]} break
+    puts [format "Top tree, %s pass %d: %d groups from %.1f to %.1f ps, target %.1f ps, %d groups delayed, %d moved up" \
+      $mode $pass [dict size $groups] $earliest $latest $target [expr {[llength $work] / 2}] [expr {[llength $late] / 2}]]
+    if {![llength $work] && ![llength $late]} break
     clock_edit_begin
     foreach {name count} $work {
       insert_delay [clock_input [$block findInst $name]] $count $master $prefix
       incr added $count
     }
+    foreach {name lateness} $late {
+      incr added [move_up [clock_input [$block findInst $name]] $lateness $move_master $prefix]
+    }
     clock_edit_end
     clock_timing
   }
-  set means [lmap latencies [dict values [tree_groups]] {
+  set means [lmap latencies [dict values [tree_groups $mode]] {
     expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
   }]
-  puts [format "Top tree, levelled: groups from %.1f to %.1f ps, %d delay buffers" \
+  puts [format "Top tree, %s groups levelled: from %.1f to %.1f ps, %d buffers" $mode \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $added]
-  return $added
+  return [list $added $target]
 }
 
 # EDITS
-# After the global route, new clock cells are legalized and their nets routed incrementally.
-# After the tree, the flow's detailed placement legalizes them.
+# New clock cells are legalized at once, so that each measurement sees them where they stay,
+# and after the global route their nets are routed incrementally.
 proc clock_edit_begin {} {
   if {$::clock_estimate eq "-global_routing"} {
     global_route -start_incremental
@@ -303,10 +335,29 @@ proc clock_edit_begin {} {
 }
 
 proc clock_edit_end {} {
+  detailed_placement
   if {$::clock_estimate eq "-global_routing"} {
-    detailed_placement
     global_route -end_incremental
   }
+}
+
+# Every buffer on a clock net is made FIRM once the tree is levelled, so that the legalization
+# of later repair buffers cannot move it. After C6's tree, the hold repair's 7,666 buffers
+# and their legalization left delay buffers of the levelling far from the leaves they drive,
+# and one leaf 180 ps late.
+proc fix_clock_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[$inst getPlacementStatus] in {PLACED LEGAL}} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "Clock buffers made FIRM: $count"
 }
 
 # PARTITION VIEWS

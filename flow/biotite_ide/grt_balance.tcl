@@ -17,7 +17,10 @@ set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 
 set moved [move_late_branches [$db findMaster BUFx12_ASAP7_75t_L] clk_level]
-set added [level_groups $delay_master clk_level 4]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+lassign [level_groups $delay_master $branch_master clk_level 3 gate] gate_buffers target
+lassign [level_groups $delay_master $branch_master clk_level 3 leaf $target] leaf_buffers
+set added [expr {$gate_buffers + $leaf_buffers}]
 puts "Top tree on the global route: $moved branches moved up, $added delay buffers"
 
 set feeds {}
@@ -43,3 +46,4 @@ lassign [line_up $feeds [[$block findInst clk_tree_root] findITerm A] \
 puts "Partition clock feed on the global route: $spoke delay buffers on spokes, $root at the root\
   of the register tree, $trunk on the trunk"
 report_feed $feeds
+fix_clock_cells
