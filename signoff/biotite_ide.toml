@@ -3,14 +3,16 @@ design = "designs/biotite_ide.json"
 patience = 3
 
 # The routed partitions' views are in final/; CI, which places the partitions only, passes
-# -D partition_views=. for their placed views.
+# -D partition_views=. for their placed views. A layout of the top kept aside from the build's
+# own (a flow variant) is judged with -D top_variant=NAME.
 [vars]
 partition_views = "final"
+top_variant = "base"
 
 [files]
-synth = "build/biotite_ide/results/asap7/biotite_ide/base/1_2_yosys.v"
-odb = "build/biotite_ide/results/asap7/biotite_ide/base/6_final.odb"
-gds = "build/biotite_ide/results/asap7/biotite_ide/base/6_final.gds"
+synth = "build/biotite_ide/results/asap7/biotite_ide/$top_variant/1_2_yosys.v"
+odb = "build/biotite_ide/results/asap7/biotite_ide/$top_variant/6_final.odb"
+gds = "build/biotite_ide/results/asap7/biotite_ide/$top_variant/6_final.gds"
 
 # MODES
 [[mode]]

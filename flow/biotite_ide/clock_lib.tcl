@@ -268,15 +268,15 @@ proc move_late_branches {master prefix} {
 }
 
 # LEVELLING
-# Groups of MODE (gate or leaf) are levelled to TARGET, by default the 90th percentile of the
-# sinks' arrivals as the first pass finds them. Groups
-# more than 15 ps after it are fed once from further up the tree (move_up, with MOVE_MASTER);
-# groups more than 15 ps before it are delayed, one delay buffer (MASTER, about 25 ps) a step,
-# in up to PASSES passes. The target stays fixed: on the global route each pass's rerouted nets
-# made the latest group later again, and a target that followed the latest rose 44 ps in four
-# passes. Nor is it the latest group: after C6's tree one leaf came 180 ps after the rest, and
-# every other group would have been delayed to it. Returns the buffers added and the target.
-proc level_groups {master move_master prefix passes mode {target ""}} {
+# Groups of MODE (gate or leaf) are delayed, one delay buffer (MASTER, about 25 ps) a step, to
+# within 15 ps of a target, in up to PASSES passes. With POLICY latest the target is the
+# latest group at each pass, as after the tree of C5. With POLICY fixed it is TARGET, or by
+# default the 90th percentile of the sinks' arrivals at the first pass, and stays: on the
+# global route each pass's rerouted nets made the latest group later again, and a target that
+# followed the latest rose 44 ps in four passes. Groups after the target stay as they are: fed
+# from further up the tree instead (C7), a leaf drew a long wire from a far ancestor and came
+# 200 ps late at FF. Returns the buffers added and the target.
+proc level_groups {master prefix passes mode policy {target ""}} {
   set block [ord::get_db_block]
   set added 0
   clock_timing
@@ -290,29 +290,25 @@ proc level_groups {master move_master prefix passes mode {target ""}} {
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    if {$target eq ""} {
+    if {$policy eq "latest"} {
+      set target $latest
+    } elseif {$target eq ""} {
       set all [lsort -real $all]
       set target [lindex $all [expr {int(0.9 * ([llength $all] - 1))}]]
     }
     set work {}
-    set late {}
     dict for {name time} $means {
       if {$target - $time > 15.0} {
         lappend work $name [expr {max(1, round(($target - $time) / 25.0))}]
-      } elseif {$pass == 1 && $time - $target > 15.0} {
-        lappend late $name [expr {$time - $target}]
       }
     }
-    puts [format "Top tree, %s pass %d: %d groups from %.1f to %.1f ps, target %.1f ps, %d groups delayed, %d moved up" \
-      $mode $pass [dict size $groups] $earliest $latest $target [expr {[llength $work] / 2}] [expr {[llength $late] / 2}]]
-    if {![llength $work] && ![llength $late]} break
+    puts [format "Top tree, %s pass %d: %d groups from %.1f to %.1f ps, target %.1f ps, %d groups delayed" \
+      $mode $pass [dict size $groups] $earliest $latest $target [expr {[llength $work] / 2}]]
+    if {![llength $work]} break
     clock_edit_begin
     foreach {name count} $work {
       insert_delay [clock_input [$block findInst $name]] $count $master $prefix
       incr added $count
-    }
-    foreach {name lateness} $late {
-      incr added [move_up [clock_input [$block findInst $name]] $lateness $move_master $prefix]
     }
     clock_edit_end
     clock_timing
@@ -326,8 +322,9 @@ proc level_groups {master move_master prefix passes mode {target ""}} {
 }
 
 # EDITS
-# New clock cells are legalized at once, so that each measurement sees them where they stay,
-# and after the global route their nets are routed incrementally.
+# After the global route, new clock cells are legalized at once, so that each measurement sees
+# them where they stay, and their nets are routed incrementally. After the tree, the flow's
+# detailed placement legalizes them after the repair, as in C5.
 proc clock_edit_begin {} {
   if {$::clock_estimate eq "-global_routing"} {
     global_route -start_incremental
@@ -335,16 +332,14 @@ proc clock_edit_begin {} {
 }
 
 proc clock_edit_end {} {
-  detailed_placement
   if {$::clock_estimate eq "-global_routing"} {
+    detailed_placement
     global_route -end_incremental
   }
 }
 
-# Every buffer on a clock net is made FIRM once the tree is levelled, so that the legalization
-# of later repair buffers cannot move it. After C6's tree, the hold repair's 7,666 buffers
-# and their legalization left delay buffers of the levelling far from the leaves they drive,
-# and one leaf 180 ps late.
+# Every buffer on a clock net is made FIRM once the tree is levelled on the global route, so
+# that the legalization of the repair's buffers cannot move it from where it was timed.
 proc fix_clock_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -17,9 +17,8 @@ set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 
 set moved [move_late_branches [$db findMaster BUFx12_ASAP7_75t_L] clk_level]
-set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
-lassign [level_groups $delay_master $branch_master clk_level 3 gate] gate_buffers target
-lassign [level_groups $delay_master $branch_master clk_level 3 leaf $target] leaf_buffers
+lassign [level_groups $delay_master clk_level 3 gate fixed] gate_buffers target
+lassign [level_groups $delay_master clk_level 3 leaf fixed $target] leaf_buffers
 set added [expr {$gate_buffers + $leaf_buffers}]
 puts "Top tree on the global route: $moved branches moved up, $added delay buffers"
 

@@ -162,7 +162,6 @@ set root_driver [odb::dbInst_create $block $::repeater_master clk_tree_root]
 $root_driver setLocation [lindex $port_point 0] [lindex $port_point 1]
 $root_driver setPlacementStatus PLACED
 
-detailed_placement
 lassign [line_up $feeds [$root_driver findITerm A] [[$block findInst clk_partition_feed] findITerm A] \
   $delay_master] added root_delays trunk_delays
 puts "Partition clock feed: $added delay buffers on spokes, $root_delays at the root of the\

@@ -1,6 +1,5 @@
 source $::env(PROJECT_DIR)/flow/biotite_ide/tree_balance.tcl
 source $::env(PROJECT_DIR)/flow/biotite_ide/partition_clock.tcl
-fix_clock_cells
 # HOLD BUFFERS
 # Shift paths from flop to flop and the input registers' hold paths (up to 67 ps short at SS,
 # from the 5% derate on 520 ps of clock latency) take more hold buffers than the repair's
