@@ -161,8 +161,11 @@ every xp cell), and the global route with a 15% layer adjustment in place of the
   [INFO RSZ-0032] Inserted 7717 hold buffers.
   Total          8621191       1666091           19.33%             0 /  0 /  0
 
-The tree stage left setup at -5.7 ps (one clock gate enable) and hold repaired to its 10 ps
-margin, with 50,164 cells. The global route has no overflow. With the global route's
+The tree stage's repair log ended at -5.7 ps of setup (one clock gate enable) with hold
+repaired to its 10 ps margin, with 50,164 cells. The stage report read afterwards from the
+saved database (``flow/lib/report.tcl``) gives -60.2 ps of setup and -69.3 ps of hold; the
+gap was not traced (the register file's second clock pin joins the tree after that repair, in
+``post_cts.tcl``, which is one candidate). The global route has no overflow. With the global route's
 parasitics, setup then read -149.3 ps on 842 endpoints (with the 30 ps margin), the worst the
 enable of the egress clock gate; the repair after the global route took ten minutes to reach
 -148.3 ps, found 3,320 hold misses, and then stood for over twenty minutes at 350 buffers. It
@@ -227,3 +230,60 @@ before fill, final report and GDS::
 The route converges, so the layer adjustment of 15% is routable. The top has no final
 database, GDS or sign-off run yet; the next pass levels the tree after the global route, which
 changes the route anyway.
+
+Levelling on the global route: study on C5
+------------------------------------------
+
+The levelling after the tree and the partitions' line-up were moved into shared procedures
+(``flow/biotite_ide/clock_lib.tcl``) and run a second time, in a study session, on C5's global
+route with its parasitics (``flow/biotite_ide/grt_balance.tcl``: the study read
+``5_1_grt.odb``, sourced it, and timed the result with ``estimate_parasitics
+-global_routing``; no repair). New cells are legalized and their nets routed incrementally at
+each step. The first form grouped the registers at the clock gate above them, as after the
+tree, and raised its target to the latest group at each pass:
+
+==========================  ==============  =================  ==============  ==============
+                            groups at SS    partitions' regs   setup (SS)      hold (FF)
+                                            against top mean
+==========================  ==============  =================  ==============  ==============
+C5's global route           469 to 615 ps   about 75 ps early  -210.9 ps       -70.6 ps
+gate groups, rising target  up to 658 ps    within 15 ps       -213.2 ps       -56.2 ps
+leaf groups, fixed target   600 to 640 ps   7 to 21 ps late    -125.3 ps       -41.1 ps
+==========================  ==============  =================  ==============  ==============
+
+With groups at the gates, two leaves below one gate in the ingress FIFO stood 109 ps apart at
+FF (a scan shift path from ``head_flit`` into an entry, hold -56.2 ps), which no delay at the
+gate mends; and the worst setup path ended at an SRAM (``u_counters.u_macro/ren_in``), whose
+clock pin the levelling did not count. Each pass's rerouted nets made the latest group later
+again, so that a target that followed the latest rose from 614 to 658 ps in four passes. The
+procedures now group registers at the cell that drives their clock pin, count the SRAMs'
+clock pins, and keep the first pass's latest as the target. 961 leaf groups then took 1,539
+delay buffers, and the partitions took four on their trunk. What is left is the long
+inter-region wires (worst: from GHASH's output into the context flags, -125.3 ps with the
+clocks within 30 ps) and hold at the SRAMs' inputs, both for the repair that follows.
+
+Two trees that were worse (C6, C7)
+----------------------------------
+
+Both ran the tree stage again from T13's placement (``make final-biotite_ide`` in a second
+build folder, eight threads), with the procedures changed after the tree as well:
+
+=====  ==========================================  ===========  ==========  ===========
+run    levelling after the tree                    groups (SS)  setup (SS)  hold (FF)
+=====  ==========================================  ===========  ==========  ===========
+C5     gate groups, to the latest at each pass     496 to 519   -60.2 ps    -69.3 ps
+C6     leaf groups, to the latest of the first     468 to 494   -87.9 ps    -53.6 ps
+C7     gate then leaf groups, to the 90th          447 to 522   -111.4 ps   -88.1 ps
+       percentile; late groups moved up; each
+       edit legalized; clock buffers FIRM
+=====  ==========================================  ===========  ==========  ===========
+
+Figures from the stage report (``flow/lib/report.tcl``, placement estimate) after the tree
+stage's repair; the stage's own repair log had read -5.7 ps of setup for C5. In C6 the clock gates, no
+longer delayed with their registers, lost time on their enables (worst: from
+``u_egress_control.head_done`` to the egress gate's enable). In C7 a leaf of the MAC queue,
+moved up, was fed from a buffer 130 um away and came 200 ps after its neighbours at FF (hold
+-88.1 ps); another leaf, 76 um from the long-wire buffer that drives it, came 180 ps late and
+is late in C5 too. Neither run was routed. The tree stage keeps C5's levelling (C8, the next
+run, repeated C5's tree stage exactly: the same passes, 50,164 cells, the same report); the
+global route's levelling delays early groups only, so that no group draws a new long wire.

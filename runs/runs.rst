@@ -59,7 +59,7 @@ L13  cipher_lane  threshold swap of L12, sign-off   +15.3      0        7.1     
 T13  biotite_ide  placement, east scan ports        -4.9       -36.1    0.9                    7163  39770
 C3   biotite_ide  tree studies on T13, no repair    -190.9              -70.1
 C4   biotite_ide  clock tree with repair            -3.0                -5.9    121 edge       8601  56099
-C5   biotite_ide  tree with HB hold, global route   -5.7                +10.0   0              8393  50164
+C5   biotite_ide  tree with HB hold, global route   -60.2               -69.3   0              8393  50164
 R1   biotite_ide  detailed route, stopped                                                 4
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 

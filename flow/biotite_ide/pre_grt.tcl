@@ -17,6 +17,10 @@ proc repair_design_helper {args} {
   set ::clock_tree_built 1
   read_sdc $::env(BLOCK_SDC)
   set_propagated_clock [all_clocks]
+  # Reading the SDC leaves nets marked for a parasitics update, and the repair then stops with
+  # EST-0104 (inconsistent parasitics state; C8). A placement estimate clears the marks; the
+  # global route's parasitics are then estimated again.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   puts [format "After levelling on the global route: setup %.1f ps, hold %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
