@@ -44,7 +44,7 @@ define partition
 include flow/$(1)/sources.mk
 $(1)_config := flow/lib/asap7.mk flow/$(1)/config.mk flow/$(1)/sources.mk
 
-$(eval $(call stamp,$(1),synth,$($(1)_rtl) $$($(1)_config) constraints/$(1).func.sdc,$(SYNTH_DONT_USE)))
+$(eval $(call stamp,$(1),synth,$$($(1)_rtl) $$($(1)_config) constraints/$(1).func.sdc,$(SYNTH_DONT_USE)))
 $(eval $(call stamp,$(1),floorplan,flow/lib/outline.tcl flow/lib/pins.tcl flow/lib/scan_swap.tcl \
   $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl) flow/$(1)/pdn.tcl))
 $(eval $(call stamp,$(1),place,flow/lib/scan_stitch.tcl flow/lib/supplies.tcl))

@@ -287,3 +287,50 @@ moved up, was fed from a buffer 130 um away and came 200 ps after its neighbours
 is late in C5 too. Neither run was routed. The tree stage keeps C5's levelling (C8, the next
 run, repeated C5's tree stage exactly: the same passes, 50,164 cells, the same report); the
 global route's levelling delays early groups only, so that no group draws a new long wire.
+
+Levelling on the global route, then repair (C8)
+-----------------------------------------------
+
+C8 is ``make final-biotite_ide`` from T13's placement with the scripts of caf4605 (its tree
+stage ran on b5d5360, whose tree-stage files are the same; tree stage as C5; ``pre_grt.tcl`` runs ``grt_balance.tcl`` ahead of the flow's repair after
+the global route, reads the SDC again, and frees the HB hold buffers). It ran in a second
+build folder on eight threads, beside R2, and was stopped after the global route stage, before
+its detailed route, because two detailed routes of the top (about 23 GB each) do not fit in
+memory together. Its tree stage repeated C5's exactly (the same levelling passes, 50,164 cells,
+the same stage report). The first attempt stopped at the repair with EST-0104 (inconsistent
+parasitics state): reading the SDC leaves nets marked for a parasitics update, and a placement
+estimate before the global route's own now clears them.
+
+On the global route, the levelling gave::
+
+  Top tree, gate pass 1: 240 groups from 484.7 to 635.2 ps, target 623.6 ps, 219 groups delayed
+  Top tree, gate groups levelled: from 608.9 to 636.2 ps, 558 buffers
+  Top tree, leaf pass 1: 961 groups from 594.3 to 651.9 ps, target 623.6 ps, 76 groups delayed
+  Top tree, leaf groups levelled: from 608.7 to 711.0 ps, 89 buffers
+  Partition clock feed on the global route: 0 delay buffers on spokes, 0 at the root of the
+  register tree, 4 on the trunk
+  slow: top registers' mean arrival 625.1 ps; lanes' registers 619.9 to 621.5 ps, GHASH's 634.8 ps
+  fast: top registers' mean arrival 407.7 ps; lanes' registers 381.4 to 383.1 ps, GHASH's 393.1 ps
+  After levelling on the global route: setup -134.3 ps, hold -76.2 ps
+
+The repair then took setup to -69.0 ps (TNS -1.0 ns) and hold to -11.3 ps, with 53,458 cells
+(global route stage report, ``flow/lib/report.tcl``); the stage took 1 h 18 min, of which the
+setup and hold repair 38 min and the incremental global route after it 24 min. C5's global
+route read -210.9 ps and -49.4 ps with no repair.
+
+What is left, read from C8's ``5_1_grt.odb`` with the global route's parasitics:
+
+- Setup: the worst endpoints are clock gates' enables. The egress gate's enable, from
+  ``u_egress_control.head_done`` (clock at 639 ps) to the gate (clock at 393 ps after the
+  period), reads -69.0 ps; a MAC queue entry gate's, from ``u_segment_queue.read_select``,
+  -60.9 ps. A gate is clocked ahead of its registers by the tree below it, and these enables
+  come from far across the die.
+- Leaves: five leaf groups of ingress FIFO entries 3 and 4, at x 156 to 180 um, y 164 to
+  177 um (the crowded band at GHASH's pin edge), were delayed in the leaf pass and then came
+  40 to 70 ps late (650 to 696 ps against the target of 624 ps): the nets rerouted around the
+  new delay buffers are much slower there than where they were timed. The earliest groups are
+  the egress datapath's leaves and one SRAM's clock buffer, at 562 to 569 ps.
+- Hold: -11.3 ps at FF on scan shift paths into ingress FIFO entries.
+
+The next pass routes C8 (from its global route, which needs no rerun) and reads the real
+extraction before any change to these steps.
