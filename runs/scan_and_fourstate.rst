@@ -19,6 +19,8 @@ biotite_ide (S3)  48      16 x 667 or 668, 24 x 502,  own 8,     11,174 of 40,79
                           8 x 537 (GHASH)             GHASH 8
 biotite_ide (S4)  54      20 x 535 or 536,            own 11,    11,258 of 39,643     1,106              pass
                           24 x 502, 10 x 536 or 537   GHASH 9
+biotite_ide (S5)  54      20 x 546 or 547,            own 8,     11,512 of 39,779     1,126              pass
+                          24 x 502, 10 x 536 or 537   GHASH 9
 ================  ======  ==========================  =========  ===================  ======  =========  ======
 
 Each target takes 21 to 25 s for a partition (netlist, trace, models, compile and shift) and
@@ -44,6 +46,10 @@ placed again from the RTL with 20 own chains before S3 can pass.
 
 S4 is that placement (run T5 in biotite_ide_placement.rst). Its 20 own chains hold 535 or 536
 flops, it connects ten bits to ``u_ghash``'s ``scan_in``, and all 54 chains shift correctly.
+
+S5 is the placement T13, whose chains were stitched again with the eastern lanes' scan ports
+at the foot of the east edge (``make scan-sim-biotite_ide SCAN_STAGE=3_place``): its 20 own
+chains hold 546 or 547 flops, and all 54 chains shift correctly (``SCAN SIM PASS``).
 
 GHASH before and after the wider ports:
 
