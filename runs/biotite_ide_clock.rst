@@ -334,3 +334,10 @@ What is left, read from C8's ``5_1_grt.odb`` with the global route's parasitics:
 
 The next pass routes C8 (from its global route, which needs no rerun) and reads the real
 extraction before any change to these steps.
+
+.. image:: biotite_ide_c8.png
+
+C8 after its global route stage (``flow/lib/picture.tcl`` on ``5_1_grt.odb``, drawn by
+``flow/biotite_ide/congestion_picture.py`` with no overflow tile to draw): the top's
+registers in blue, its other cells in grey, the partitions and SRAMs as outlines, the lanes
+along the south edge and GHASH in the middle of the north half.

@@ -20,13 +20,17 @@ run records are in runs/.
 
 The design is **not signed off**. Every level is synthesized and placed; both partitions are
 routed with a GDS and pass their whole sign-off runs in both modes (SIGNOFF PASS: `ghash_unit`
-G9, `cipher_lane` L13); the top has a clock tree and a global route without overflow (C5), and
-its first detailed route (R1) was stopped for time at 4 router markers, so it has no GDS yet.
+G9, `cipher_lane` L13). The top has a clock tree that is levelled again on its global route
+and repaired there (C8: -69.0 ps of setup and -11.3 ps of hold at the global route, against
+C5's -210.9 and -49.4 ps); C8 has not been detail-routed yet. The detailed routes of C5 (R1,
+R2) came down to one router marker and were stopped for time in the router's last
+iterations, so the top has no GDS, no whole sign-off and no flat timing on routed netlists.
 
 Figures are from the runs named in the last column (records in runs/). The RTL is frozen at
 commit af95aaa, its last change, on which the function checks ran (runs/rtl_freeze.rst). L13
 ran on the scripts of 1340ef2; T13, C5 and R1 on those of 8f5c07b (T10 and T12 on those of
-af95aaa and later record commits). Slack is at
+af95aaa and later record commits); R2 on those of 1d209de; C8 on those of caf4605 (its tree
+stage on b5d5360, whose tree-stage files are the same). Slack is at
 the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -39,8 +43,9 @@ estimates.
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
-| `biotite_ide` global route | no overflow | 0 overflowing edges after the tree, 19.3% of resources | C5 (runs/biotite_ide_clock.rst) |
-| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree | on the placement estimate: top registers 501 to 547 ps at SS, partitions' registers 516 to 525 ps; on the global route: 539 to 658 ps, partitions about 75 ps early (missed) | C5 |
+| `biotite_ide` global route | no overflow | 0 overflowing edges after the tree, 19.3% of resources; none reported after C8's repair | C5, C8 (runs/biotite_ide_clock.rst) |
+| `biotite_ide` timing at the global route | on the way to SIGNOFF PASS | setup -69.0 ps (TNS -1.0 ns, clock gates' enables), hold -11.3 ps, 53,458 cells, after levelling and repair there (C5: -210.9 ps, -49.4 ps, no repair) | C8 |
+| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree | on the global route after levelling: groups of the top's registers 609 to 711 ps at SS (mean 625 ps; five ingress FIFO leaves 650 to 696 ps), lanes' registers 620 to 622 ps, GHASH's 635 ps (C5 there: 539 to 658 ps, partitions about 75 ps early); not yet read on a detailed route | C8 |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
 | round units per lane | 4 or 5, nearest 24,000 cells | 4 (56,676 cells; 5 give 68,298) | L3, L4 |
@@ -49,11 +54,11 @@ estimates.
 | top outline | rectangle 1.5:1, channels at most 10 um | 415.7 x 277.0 um, channels 2.1 to 2.4 um | top floorplan (runs/biotite_ide_floorplan.rst) |
 | pin sides | ingress and descriptors west, egress east | as specified, held by the floorplan and final checks | top floorplan |
 | routing layers | partitions M6, top M7 | set in the flow and held by the floorplan check | flow settings |
-| scan | full scan, chains of at most about 600 flops | top 20 x 536, lane 6 x 502, GHASH 10 x 537; shift through all 54 chains passes on T5, and through the partitions' final netlists (L12, G9); the top's chains, stitched again in T13, were not simulated again | S1, S2, S4 (runs/scan_and_fourstate.rst) |
+| scan | full scan, chains of at most about 600 flops | top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on T13's placement, and through the partitions' final netlists (L12, G9); not yet on a final netlist of the top | S1, S2, S5 (runs/scan_and_fourstate.rst) |
 | four-state reset | no control output unknown after reset | passes | F3 and the run on af95aaa |
 | static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top not yet | G9, L12 |
 | top's own cells | at most 30,000 (1.5 x 20,000) | about 30,700 without buffers (missed) | T10 |
-| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass; the top's first detailed route was stopped at 4 markers, so it has no GDS | G9, L13, R1 |
+| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass; the top's detailed routes of C5 were stopped at one marker, and C8 is not yet routed, so the top has no GDS | G9, L13, R1, R2, C8 |
 | the project's final-layout checks | pass at every level | lane and GHASH final layouts pass (SLVT, utilization, clock insertion and skew at three corners); the top's placement passes outline, channels and pin sides; `make final-check-bad` fails every check on its damaged input, as it must | L12, G9, T12 |
 | flat timing across the hierarchy | the project's own run at SS and FF in both modes | script and its bad-input run exist; no routed top to read yet | flow/flat |
 
@@ -86,22 +91,33 @@ Open (each is listed in signoff/pending with its figure):
 - The rebuffering timing ECO stage (`make eco-cipher_lane`, E1) is not usable: its
   incremental detailed route did not converge (1.7 million markers in the first pass). The
   lane was closed by the threshold swap instead.
-- The top's clock tree does not hold its balance after routing. The tree stage now takes the
-  partitions' clock pins off the net, feeds them from the port over their own buffers, and
-  levels the top's registers (C3 to C5, runs/biotite_ide_clock.rst); on the placement
-  estimate the top's registers lie within 46 ps and the partitions' within 9 ps of them. On
-  the global route's parasitics the top's registers spread over 539 to 658 ps at SS and the
-  partitions' come about 75 ps early, so setup reads -210.9 ps and hold -49.4 ps there (C5).
-  The next pass levels the tree after the global route, on its parasitics, before repair.
-  The repair after the global route is skipped in this first pass, because it stalled.
-- Whole sign-off of the top in both modes, flat timing on routed netlists, the IR drop split
-  and `make signoff` (written, not yet run to the end).
+- The top's route. The tree stage takes the partitions' clock pins off the net, feeds them
+  from the port over their own buffers, and levels the top's registers on the placement
+  estimate (C3 to C5, runs/biotite_ide_clock.rst). Since the routed clock nets do not follow
+  that estimate, the global route stage now levels the tree again on its own parasitics
+  (gate groups, then leaf groups, to a fixed target; the partitions lined up again; the clock
+  buffers then fixed in place), reads the SDC again and repairs (C8). C8's detailed route,
+  fill, GDS and final report are the next step; its global route needs no rerun. What C8
+  leaves at the global route: setup -69.0 ps on clock gates' enables that come from across the
+  die (a gate is clocked ahead of its registers by the tree below it), five ingress FIFO
+  leaves 25 to 70 ps late after their nets were rerouted in the crowded band at GHASH's pin
+  edge, and hold -11.3 ps on scan shift paths.
+- Whole sign-off of the top in both modes, flat timing on routed netlists, the IR drop split,
+  the scan shift of the top's final netlist and `make signoff` (written, not yet run to the
+  end). From a clean checkout `make signoff` needs about 2.5 h for the lane's detailed route
+  and 2 to 3 h for the top's on this machine, more than one working session holds.
 - The top's own logic is about 30,700 cells against 30,000.
 - Mutant survivors that the benches cannot reach are argued, not proved
   (runs/function_checks.rst).
 
 Known weaknesses: the top's tree is balanced on a placement estimate of the clock wires that
-its routed nets do not follow (runs/biotite_ide_clock.rst); the flow's own report of the tree
+its routed nets do not follow, and the levelling on the global route (C8) is not yet
+checked against a detailed route's extraction (runs/biotite_ide_clock.rst); for C5 the tree
+stage's repair log read -5.7 ps of setup and the stage report -60.2 ps, a gap not traced; the
+top's detailed route ends in stubborn-tiles iterations of half an hour each on one marker (R2),
+so the flow now stops it after 40 iterations; until d1c2082 a partition's synthesis stamp left
+out its RTL files, so an RTL change of a partition would not have restaged it (none was made
+after their synthesis); the flow's own report of the tree
 stage times clock wires at the platform's estimate, not the tree's; the lane's final report
 reads 6.5 ps less setup than sign-off and the session that chose its threshold swaps, which we
 have not traced; the top's RTL assertions fire at time 0 from a random state before reset,
