@@ -231,6 +231,24 @@ The route converges, so the layer adjustment of 15% is routable. The top has no 
 database, GDS or sign-off run yet; the next pass levels the tree after the global route, which
 changes the route anyway.
 
+Second detailed route of C5 (R2)
+--------------------------------
+
+R2 is ``make final-biotite_ide`` on C5 with the scripts of 1d209de, R1's flow, on eight
+threads beside the runs C6 to C8 and a CI trial. It took the route further than R1 and was
+stopped in the router's 50th iteration, 3 h 52 min after it started, with one marker left, so
+it too has no fill, final report or GDS. Markers and elapsed minutes by iteration (from the
+router's log)::
+
+  0th 34322 (27)   1st 11238 (33)   2nd 10255 (21)   3rd 2789 (15)   4th 2003 (6)
+  9th 344          12th 54          14th 9           19th 5          21st 4
+  32nd 1 (2 h 44 min in)            43rd, stubborn tiles: 1 (29 minutes)
+  46th, stubborn tiles: 1 (28 minutes)                   50th: 1
+
+The marker is an M3 spacing between signal net ``_00759_`` and VSS at (168.8, 169.0) um,
+inside the crowded band at GHASH's pin edge. From R2 on, the top's route stops after 40
+iterations (``flow/biotite_ide/rules.mk``) and leaves what markers remain to the routing check.
+
 Levelling on the global route: study on C5
 ------------------------------------------
 

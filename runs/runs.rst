@@ -61,6 +61,11 @@ C3   biotite_ide  tree studies on T13, no repair    -190.9              -70.1
 C4   biotite_ide  clock tree with repair            -3.0                -5.9    121 edge       8601  56099
 C5   biotite_ide  tree with HB hold, global route   -60.2               -69.3   0              8393  50164
 R1   biotite_ide  detailed route, stopped                                                 4
+S5   biotite_ide  scan shift of T13 placement                                                        39779
+R2   biotite_ide  detailed route of C5, stopped                                           1
+C6   biotite_ide  leaf levelling after the tree     -87.9               -53.6                        51040
+C7   biotite_ide  gate and leaf levelling, moves    -111.4              -88.1                        49322
+C8   biotite_ide  levelled and repaired at GRT      -69.0      -996     -11.3   0              8749  53458
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -85,9 +90,13 @@ first clock tree, C2 a study of it outside the build (biotite_ide_clock.rst). T1
 top again with the scan ports of the eastern lanes on the east edge; C3 studies the new tree
 structure on it (partitions fed from the port, the tree levelled) and C4 runs it in the build,
 whose global route then overflowed (biotite_ide_clock.rst). C5 frees the HB hold buffers and
-routes with a 15% layer adjustment; its slack is the tree stage's after repair on placement
-parasitics, with the global route's in brackets. R1 is the top's first detailed route, stopped
-for time at 4 router markers. G8 is GHASH's first whole sign-off
+routes with a 15% layer adjustment; its slack is the stage report's after the tree stage's
+repair on placement parasitics. R1 is the top's first detailed route, stopped
+for time at 4 router markers, and R2 the same route taken to one marker in its 50th iteration
+and stopped. C6 and C7 change the levelling after the tree and are worse than C5 on the stage
+report (placement parasitics); C8 keeps C5's tree stage and levels and repairs again on the
+global route, whose parasitics its figures use (biotite_ide_clock.rst). S5 is the scan shift of
+T13's chains (scan_and_fourstate.rst). G8 is GHASH's first whole sign-off
 (ghash_unit_signoff.rst), whose WNS and hold are sign-off's own, with extracted parasitics. L11 is the lane's detailed route,
 which reached no router violation after 1 h 43 min on 4 threads; its slack is from the flow's report
 after routing.
