@@ -163,9 +163,10 @@ every xp cell), and the global route with a 15% layer adjustment in place of the
 
 The tree stage's repair log ended at -5.7 ps of setup (one clock gate enable) with hold
 repaired to its 10 ps margin, with 50,164 cells. The stage report read afterwards from the
-saved database (``flow/lib/report.tcl``) gives -60.2 ps of setup and -69.3 ps of hold; the
-gap was not traced (the register file's second clock pin joins the tree after that repair, in
-``post_cts.tcl``, which is one candidate). The global route has no overflow. With the global route's
+saved database (``flow/lib/report.tcl``) gives -60.2 ps of setup and -69.3 ps of hold. The
+report estimates clock wires at the platform's 51 ohm/um, where the tree stage set M5's 19
+ohm/um (``clock.tcl``); the register file's second clock pin, which joins the tree after that
+repair (``post_cts.tcl``), may add to the gap, which was not split further. The global route has no overflow. With the global route's
 parasitics, setup then read -149.3 ps on 842 endpoints (with the 30 ps margin), the worst the
 enable of the egress clock gate; the repair after the global route took ten minutes to reach
 -148.3 ps, found 3,320 hold misses, and then stood for over twenty minutes at 350 buffers. It

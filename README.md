@@ -113,7 +113,8 @@ Open (each is listed in signoff/pending with its figure):
 Known weaknesses: the top's tree is balanced on a placement estimate of the clock wires that
 its routed nets do not follow, and the levelling on the global route (C8) is not yet
 checked against a detailed route's extraction (runs/biotite_ide_clock.rst); for C5 the tree
-stage's repair log read -5.7 ps of setup and the stage report -60.2 ps, a gap not traced; the
+stage's repair log read -5.7 ps of setup and the stage report -60.2 ps, which times clock wires
+at the platform's estimate (below); the
 top's detailed route ends in stubborn-tiles iterations of half an hour each on one marker (R2),
 so the flow now stops it after 40 iterations; until d1c2082 a partition's synthesis stamp left
 out its RTL files, so an RTL change of a partition would not have restaged it (none was made
