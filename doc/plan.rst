@@ -390,7 +390,10 @@ Clock, power and test
   are off the net while the tree builder runs, and are then fed from the port over buffers of
   their own (a trunk along the band, a spoke and a buffer beside each pin), with delay buffers
   that line them up and a delay at the root of the top's tree that matches the partitions'
-  feed and view latency. Flat timing across the hierarchy is checked by a script of our own.
+  feed and view latency. Since the routed clock nets do not follow the placement's wire
+  estimate, the levelling and the line-up run again on the global route's parasitics, before
+  the repair there, with delay buffers only. Flat timing across the hierarchy is checked by a
+  script of our own.
 - Clock gates (``clock_gate``, test enable on ``scan_en``) gate the lane slots' key windows,
   the ingress FIFO entries, the KSB read registers and the GHASH context registers.
 - Partitions build their grid on M1 to M6 and have M6 supply pins. The top adds M7 straps over
