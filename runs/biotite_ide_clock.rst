@@ -345,7 +345,7 @@ What is left, read from C8's ``5_1_grt.odb`` with the global route's parasitics:
   -60.9 ps. A gate is clocked ahead of its registers by the tree below it, and these enables
   come from far across the die: ``head_done`` sits at (330, 198) um and the egress gate at
   (355, 225) um, but the path runs west over long-wire buffers at x 219 and 124 um and back
-  (167 ps on one wire), through logic that combines it with a signal from the west half.
+  east (167 ps on one wire); why the logic between lies in the west half was not traced.
 - Leaves: five leaf groups of ingress FIFO entries 3 and 4, at x 156 to 180 um, y 164 to
   177 um (the crowded band at GHASH's pin edge), were delayed in the leaf pass and then came
   40 to 70 ps late (650 to 696 ps against the target of 624 ps): the nets rerouted around the
