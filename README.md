@@ -116,7 +116,10 @@ checked against a detailed route's extraction (runs/biotite_ide_clock.rst); for 
 stage's repair log read -5.7 ps of setup and the stage report -60.2 ps, which times clock wires
 at the platform's estimate (below); the
 top's detailed route ends in stubborn-tiles iterations of half an hour each on one marker (R2),
-so the flow now stops it after 40 iterations; until d1c2082 a partition's synthesis stamp left
+so the flow now stops it after 40 iterations; `iterm_arrival` in flow/biotite_ide/clock_lib.tcl
+reads a name with brackets as a pattern and would stop the script on one (no such name reached
+it in C8; it is to be escaped with the next change that reruns the tree or the global route);
+until d1c2082 a partition's synthesis stamp left
 out its RTL files, so an RTL change of a partition would not have restaged it (none was made
 after their synthesis); the flow's own report of the tree
 stage times clock wires at the platform's estimate, not the tree's; the lane's final report
