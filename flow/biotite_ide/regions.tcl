@@ -100,6 +100,157 @@ puts "Region seeds at memory pins: [llength $memory_drivers] cells"
 set home [spread_homes $home $memory_drivers 1]
 set home [spread_homes $home [dict keys $home] 0]
 
+# SHARED GATES
+# The walk gives a gate the region of the first flop that it is found to feed. A path from a
+# flop of another region through that gate back to a load in the flop's own region then crosses
+# the die twice: in C10 u_egress_control.head_done ran west to a NAND2 of the band region,
+# which also feeds the ingress FIFO, and back east to the egress clock gate's enable, about
+# 255 ps of buffers and wire. A gate's sources are the regions of the flops and memories in its
+# fan-in, found forward from them through the logic. Where a gate has loads in a region other
+# than its own that is also among its sources, it gets a copy for that region; a copy reads the
+# same nets and drives that region's loads on a net of its own. The gates that feed a copied
+# gate are looked at again, since their nets now reach that region too. A memory pin counts in
+# the region in front of it, a partition's pin and a port in none. Nets of high fanout are
+# skipped as above, and so are cells with more than one output.
+proc load_region {iterm home memory_regions} {
+  set inst [$iterm getInst]
+  if {[dict exists $home $inst]} { return [dict get $home $inst] }
+  if {[[$inst getMaster] isBlock]} {
+    set unit [lindex [split [$inst getName] ./] 0]
+    if {[dict exists $memory_regions $unit]} { return [dict get $memory_regions $unit] }
+  }
+  return ""
+}
+
+proc single_output {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
+  }
+  return $outputs
+}
+
+set is_named [dict create]
+foreach inst $named { dict set is_named $inst 1 }
+set is_logic [dict create]
+dict for {inst name} $home {
+  if {![dict exists $is_named $inst] && ![[$inst getMaster] isSequential]} {
+    dict set is_logic $inst 1
+  }
+}
+# Sources, forward from the flops, the clock gates and the memories' outputs.
+set sources [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set region ""
+  if {[dict exists $home $inst] && ![dict exists $is_logic $inst]} {
+    set region [dict get $home $inst]
+  } elseif {[[$inst getMaster] isBlock]} {
+    set unit [lindex [split [$inst getName] ./] 0]
+    if {[dict exists $memory_regions $unit]} { set region [dict get $memory_regions $unit] }
+  }
+  if {$region eq ""} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set load [$other getInst]
+      if {![dict exists $is_logic $load]} continue
+      if {[dict exists $sources $load] && $region in [dict get $sources $load]} continue
+      dict lappend sources $load $region
+      lappend queue $load
+    }
+  }
+}
+while {[llength $queue]} {
+  set next [dict create]
+  foreach inst $queue {
+    set regions_in [dict get $sources $inst]
+    foreach iterm [single_output $inst] {
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal]} continue
+        set load [$other getInst]
+        if {![dict exists $is_logic $load]} continue
+        foreach region $regions_in {
+          if {[dict exists $sources $load] && $region in [dict get $sources $load]} continue
+          dict lappend sources $load $region
+          dict set next $load 1
+        }
+      }
+    }
+  }
+  set queue [dict keys $next]
+}
+
+set queue [dict keys $is_logic]
+set copies 0
+set copied [dict create]
+set multi_output 0
+while {[llength $queue]} {
+  set next [dict create]
+  foreach inst $queue {
+    if {![dict exists $sources $inst]} continue
+    set outputs [single_output $inst]
+    if {[llength $outputs] != 1} {
+      if {[llength $outputs] > 1} { incr multi_output }
+      continue
+    }
+    set net [[lindex $outputs 0] getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+    set own [dict get $home $inst]
+    set by_region [dict create]
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set region [load_region $other $home $memory_regions]
+      if {$region ne "" && $region ne $own && $region in [dict get $sources $inst]} {
+        dict lappend by_region $region $other
+      }
+    }
+    if {[dict size $by_region] == 0} continue
+    set master [$inst getMaster]
+    set output_name [[[lindex $outputs 0] getMTerm] getName]
+    dict for {region loads} $by_region {
+      set copy [odb::dbInst_create $block $master "[$inst getName]_${region}_$copies"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_${region}_$copies"]
+      if {$copy eq "NULL" || $copy_net eq "NULL"} {
+        error "regions.tcl: copy $copies of [$inst getName] could not be made"
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm_name [[$iterm getMTerm] getName]
+        if {$mterm_name eq $output_name} {
+          [$copy findITerm $mterm_name] connect $copy_net
+        } elseif {[$iterm getNet] ne "NULL"} {
+          [$copy findITerm $mterm_name] connect [$iterm getNet]
+        }
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $copy_net
+      }
+      dict set home $copy $region
+      dict set sources $copy [dict get $sources $inst]
+      dict set is_logic $copy 1
+      dict incr copied "$own>$region"
+      incr copies
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [dict exists $is_logic [$other getInst]]} {
+          dict set next [$other getInst] 1
+        }
+      }
+    }
+  }
+  set queue [dict keys $next]
+}
+puts "Gates copied for a region that both feeds and reads them: $copies ($copied);\
+  cells with two outputs not looked at: $multi_output"
+
 dict for {name box} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
