@@ -12,7 +12,12 @@ if {$stage in {cts grt route final}} {
 # PARASITICS
 # The extraction rules have one RC set, so the same SPEF is read for each corner. Read once,
 # it would be annotated on the first corner only.
+# The tree's scripts and the scan stitch name each buffer that they add and its output net alike,
+# and the SPEF reader takes the nodes of such a net for the pins of that instance, which timed
+# the top's clock wrongly: the nets take their suffix first (flow/lib/final.tcl). This
+# session's database is not written.
 if {$stage in {route final}} {
+  source $::env(PROJECT_DIR)/flow/lib/final.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/flow_$stage.spef
