@@ -53,7 +53,7 @@ top_route = $(call orfs_route,$(top)) NUM_CORES=8 BLOCK_CONFIG=$(CURDIR)/flow/bi
 
 $(eval $(call stamp,$(top),cts,$(addprefix flow/biotite_ide/,clock.tcl post_cts.tcl tree_balance.tcl partition_clock.tcl clock_lib.tcl back_end.mk) flow/lib/post_cts.tcl))
 $(eval $(call stamp,$(top),route,flow/lib/route.mk flow/lib/supplies.tcl $(addprefix flow/biotite_ide/,pre_grt.tcl grt_balance.tcl clock_lib.tcl)))
-$(eval $(call stamp,$(top),final,flow/lib/final.tcl flow/biotite_ide/final.tcl flow/biotite_ide/unique_names.tcl flow/lib/vt_swap.tcl flow/lib/vt_footprint.tcl))
+$(eval $(call stamp,$(top),final,flow/lib/final.tcl flow/biotite_ide/final.tcl flow/biotite_ide/unique_names.tcl flow/biotite_ide/vt_slew.tcl flow/lib/vt_swap.tcl flow/lib/vt_footprint.tcl))
 
 $(BUILD)/$(top)/cts.done: $(BUILD)/$(top)/place.done $(BUILD)/$(top)/cts.inputs \
   $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views.done)
@@ -86,6 +86,7 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
   $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.done)
 	$(top_route) do-script SCRIPT=$(CURDIR)/flow/biotite_ide/unique_names.tcl
 	$(top_route) VT_SWAP_MARGIN=15 do-script SCRIPT=$(CURDIR)/flow/lib/vt_swap.tcl
+	$(top_route) do-script SCRIPT=$(CURDIR)/flow/biotite_ide/vt_slew.tcl
 	$(top_route) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/biotite_ide/final.tcl do-6_final.sdc do-6_report \
 	  do-gds
 	$(top_back_end) do-script SCRIPT=$(CURDIR)/flow/lib/report.tcl STAGE=final
