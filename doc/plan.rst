@@ -320,7 +320,9 @@ Floorplan
   to east edge) and the back end (north-east, the XOR column between the two keystream
   buffers). The band's region ends 12 um below the hard blocks north of it. Repair buffers
   that legalization moves off ``u_ghash`` land in that strip, under GHASH's pins, which the
-  band's own cells had filled before (runs T13, C8 and R3).
+  band's own cells had filled before (runs T13, C8 and R3). Logic joins the region of the
+  flops that it feeds; a gate with loads in a region that also feeds it gets a copy there, so
+  that no path crosses the die twice (runs C10 and C11).
 - The lanes' pins are on the edge that faces the band, and the lanes are mirrored (MX) so that
   edge is to the north. GHASH has its pins on its south edge, toward the band and close to the
   back end.

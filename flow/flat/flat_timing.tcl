@@ -330,8 +330,31 @@ if {[llength $lines] && [lindex $lines 0] ne ""} {
     }
   }
 }
-figure unconstrained_endpoints [dict get $counts unconstrained]
+# In shift mode scan_en was freed above only so that the clock passes the clock gates. An
+# endpoint that the mode's case analysis (scan_en at 1) holds constant, such as a scan flop's SE
+# pin, has nothing to time in that mode either: it is counted as held by the mode. On the first
+# routed top (C10) all 28,453 endpoints that shift mode listed were of that kind.
+set counts [dict merge $counts {held_by_mode 0}]
+if {$mode eq "shift" && [llength $unconstrained]} {
+  set_case_analysis 1 [get_ports scan_en]
+  set left {}
+  foreach name $unconstrained {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      dict incr counts held_by_mode
+    } else {
+      lappend left $name
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set unconstrained $left
+}
+figure unconstrained_endpoints [llength $unconstrained]
 figure unconstrained_constant [dict get $counts constant]
+figure unconstrained_held_by_mode [dict get $counts held_by_mode]
 figure unconstrained_unchecked [dict get $counts unchecked]
 foreach name [lrange $unconstrained 0 9] {
   puts "$tag unconstrained $name"

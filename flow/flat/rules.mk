@@ -36,8 +36,10 @@ $(FLAT_BUILD)/%.txt: FORCE
 	@mkdir -p $(@D)
 	@$(call flat_timing,$*) > $@ 2>&1; status=$$?; grep '^flat ' $@; exit $$status
 
-# One GHASH net loses its parasitics, and then the lane netlist is missing. Each run must fail
-# for its own reason: the first names the removed net, the second the missing file.
+# One GHASH net loses its parasitics, then the lane netlist is missing, then the shift SDC
+# leaves the output egr_valid without a delay. Each run must fail for its own reason: the first
+# names the removed net, the second the missing file, the third the one unconstrained endpoint
+# that shift mode's case analysis does not hold (scan flops' SE pins are held by it).
 FLAT_BAD := $(FLAT_BUILD)/bad
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
@@ -51,4 +53,11 @@ flat-timing-bad:
 	@echo 'flat timing with $(FLAT_BAD)/cipher_lane.v'
 	@! $(call flat_timing,func_SS,LANE_NETLIST=$(FLAT_BAD)/cipher_lane.v) > $(FLAT_BAD)/lane_missing.txt 2>&1
 	grep -x 'flat func SS FAIL: missing input $(FLAT_BAD)/cipher_lane.v' $(FLAT_BAD)/lane_missing.txt
-	@echo 'FLAT TIMING BAD PASS: both faults were found'
+	sed 's/{desc_ready ing_credit egr_valid egr_data\[\*\]}/{desc_ready ing_credit egr_data[*]}/' \
+	  constraints/biotite_ide.shift.sdc > $(FLAT_BAD)/shift.sdc
+	@! cmp -s constraints/biotite_ide.shift.sdc $(FLAT_BAD)/shift.sdc
+	@echo 'flat timing with $(FLAT_BAD)/shift.sdc'
+	@! $(call flat_timing,shift_SS,FLAT_SDC=$(FLAT_BAD)/shift.sdc) > $(FLAT_BAD)/egr_valid_free.txt 2>&1
+	grep -x 'flat shift SS unconstrained egr_valid' $(FLAT_BAD)/egr_valid_free.txt
+	grep '^flat shift SS FAIL: .*unconstrained endpoints: 1\(;\|$$\)' $(FLAT_BAD)/egr_valid_free.txt
+	@echo 'FLAT TIMING BAD PASS: all three faults were found'
