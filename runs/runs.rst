@@ -80,6 +80,8 @@ T18  biotite_ide  placement, chains by clock net    -3.1       -12.2    0.5     
 C10  biotite_ide  T18 levelled, repaired at GRT     -46.5      -436.6   7.2     0              8174  47971
 R4   biotite_ide  route of C10 stopped, 5,786 left
 S6   biotite_ide  scan shift of T18 placement                                                        39820
+R5   biotite_ide  C10 routed, final, sign-off       -21.4      -65.8    -21.9             0    8174  47971
+S7   biotite_ide  scan shift of R5 final netlist                                                     47980
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -124,3 +126,5 @@ netlists and DEFs as G9 and L13 (clean_rebuild.rst). T18 is T16 with the top's c
 clock net at a time, and C10 its tree and global route stages, as C9's; R4 is C10's detailed
 route on 14 threads, stopped for session time after its third iteration (biotite_ide_route.rst).
 S6 is the scan shift of T18's chains (scan_and_fourstate.rst).
+R5 is C10's full detailed route, fill, final report and GDS, and its slack and hold are
+sign-off's; S7 is the scan shift of its final netlist (biotite_ide_final.rst).

@@ -113,7 +113,8 @@ reset, and the run passes again (F3).
 Not checked
 -----------
 
-- A top placed from the current RTL, and every routed netlist (``SCAN_STAGE=6_final``).
+- A top placed from the current RTL. The partitions' final netlists are shifted (L12, G9), and
+  the top's first final netlist in S7, below.
 - Which partition chain each top port reaches is printed by the trace, not compared with the
   interface's numbering.
 - Shift is simulated with zero delay, so hold in shift is left to the timing sign-off.
@@ -122,3 +123,7 @@ Not checked
 S6 is T18's placement, whose chains take their flops one clock net at a time
 (``flow/biotite_ide/scan_stitch.tcl``): ``make scan-sim-biotite_ide`` passes on it, every
 chain's bits equal, in 111 s for the whole target with the partitions' placed netlists.
+
+S7 is R5, the top's first final netlist (biotite_ide_final.rst): ``make scan-sim-biotite_ide
+SCAN_STAGE=6_final`` shifts all 54 chains with the partitions' final netlists, 1,126 cycles of
+10 ns, and every chain's bits are equal (SCAN SIM PASS).

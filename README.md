@@ -18,21 +18,16 @@ run records are in runs/.
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized and placed; both partitions are
-routed with a GDS and pass their whole sign-off runs in both modes (SIGNOFF PASS: `ghash_unit`
-G9, `cipher_lane` L13). The top has a clock tree that is levelled again on its global route
-and repaired there. C8's detailed route (R3) stalled on thousands of markers in the rows under
-GHASH's pin edge, which the band's cells and the repair buffers moved off GHASH had filled,
-and was stopped. The band region now ends 12 um below the hard blocks (T16), and the top
-rebuilt on it read -8.1 ps of setup and +1.6 ps of hold at its global route (C9; C8 read
--69.0 and -11.3 ps there). The top's scan chains now take their flops one clock net at a time
-(T18), which cut the top's cells after the tree stage from 50,112 to 45,606 (3,288 hold
-buffers there) and at the global route from 52,380 to 47,971 (C10). C10 reads -46.5 ps of setup (paths from the
-egress control's `head_done` through a gate in the front end and back) and +7.2 ps of hold at
-its global route, and is the build's top now. Its detailed route (R4, 14 threads) came down
-to 5,786 markers after its third iteration (R3: 15,956; R1: 10,255) and was stopped for
-session time. No detailed route of the top has ended, so the top has no GDS, no whole
-sign-off and no flat timing on routed netlists.
+The design is **not signed off**. Every level is routed and written to GDS. Both partitions
+pass their whole sign-off runs in both modes (SIGNOFF PASS: `ghash_unit` G9, `cipher_lane` L13).
+The top's first full pass, R5 (C10 routed: T18's placement with the chains taken one clock net
+at a time, its tree levelled and repaired on the global route), routed to no marker in
+1 h 24 min on 14 threads, and its whole sign-off in both modes reads SIGNOFF FAIL: setup
+-21.4 ps at SS (8 endpoints, all from the egress control's `head_done`), hold -21.9 ps at FF (77
+endpoints from `u_lane3` into `u_ksb_b`'s write-data pins), 45 pins over the slew limit, static
+drop 2.10% against the top's 1.8% at the register file, and the top's own cells over their
+30,000; every other check passes on it (runs/biotite_ide_final.rst). Flat timing of R5 across
+the hierarchy agrees with sign-off on setup and reads hold 5 ps worse.
 
 Figures are from the runs named in the last column (records in runs/). The RTL is frozen at
 commit af95aaa, its last change, on which the function checks ran (runs/rtl_freeze.rst). L13
@@ -40,7 +35,8 @@ ran on the scripts of 1340ef2; T13, C5 and R1 on those of 8f5c07b (T10 and T12 o
 af95aaa and later record commits); R2 on those of 1d209de; C8 on those of caf4605 (its tree
 stage on b5d5360, whose tree-stage files are the same); R3, T14 to T17, G10 and L14 on those of
 4e5558c (T16's region change is in 2f6e79c); C9 on those of 2f6e79c; G11, L15, T18 and C10
-on those of b95c343 (the partitions' scripts are those of bf7e739). Slack is at
+on those of b95c343 (the partitions' scripts are those of bf7e739); R5, its sign-off, flat timing
+and S7 on those of d8cd860. Slack is at
 the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -55,22 +51,22 @@ estimates.
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 18.8% of resources | C10 (runs/biotite_ide_route.rst) |
 | `biotite_ide` timing at the global route | on the way to SIGNOFF PASS | setup -46.5 ps (TNS -436.6 ps, paths from `head_done`), hold +7.2 ps, 47,971 cells, after levelling and repair there (C9: -8.1 ps, +1.6 ps, 52,380 cells) | C10 |
-| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree | on the global route after levelling: groups of the top's registers 590 to 649 ps at SS (mean 604 ps), partitions' registers 597 to 609 ps; at FF top mean 394 ps, partitions' 369 to 379 ps; not yet read on a detailed route | C10 |
+| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree | on R5's final layout at SS: all 10,939 clock sinks 442.6 to 665.5 ps (no limit stated), of which the nine hard blocks' clock pins 442.6 to 633.6 ps (the partitions' pins early by their views' latency) and the registers on ports 589.6 to 640.7 ps; at FF all sinks 284.6 to 452.7 ps | R5 (`make final-checks`) |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
 | round units per lane | 4 or 5, nearest 24,000 cells | 4 (56,676 cells; 5 give 68,298) | L3, L4 |
-| SLVT share | at most 32% of cells | lane 1.3%, GHASH 0.7%, top 1.2% | L12, G9, T10 |
-| partition utilization | lanes 60%, GHASH 56% | 61.7%, 60.3% (cells, taps and SRAMs over the core) | L12, G9 |
+| SLVT share | at most 32% of cells | lane 3.0%, GHASH 0.8%, top 4.5% | `make final-checks` on L15, G11 and R5 |
+| partition utilization | lanes 60%, GHASH 56% | 62.3%, 60.3% (cells, taps and SRAMs over the core) | L15, G11 (`make final-checks`) |
 | top outline | rectangle 1.5:1, channels at most 10 um | 415.7 x 277.0 um, channels 2.1 to 2.4 um | top floorplan (runs/biotite_ide_floorplan.rst) |
 | pin sides | ingress and descriptors west, egress east | as specified, held by the floorplan and final checks | top floorplan |
 | routing layers | partitions M6, top M7 | set in the flow and held by the floorplan check | flow settings |
-| scan | full scan, chains of at most about 600 flops | top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on T13's and T18's placements (T18's chains take one clock net at a time), and through the partitions' final netlists (L12, G9); not yet on a final netlist of the top | S1, S2, S5, S6 (runs/scan_and_fourstate.rst) |
+| scan | full scan, chains of at most about 600 flops | top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlist with the partitions' (S7), and before on T13's and T18's placements and the partitions' final netlists | S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
 | four-state reset | no control output unknown after reset | passes | F3 and the run on af95aaa |
-| static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top not yet | G9, L12 |
-| top's own cells | at most 30,000 (1.5 x 20,000) | about 30,700 without buffers (missed) | T10 |
-| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass; the top's detailed routes of C5 were stopped at one marker and C8's at 3,728 (R3), and C9 is not yet routed, so the top has no GDS | G9, L13, R1 to R3, C9 |
-| the project's final-layout checks | pass at every level | lane and GHASH final layouts pass (SLVT, utilization, clock insertion and skew at three corners); the top's placement passes outline, channels and pin sides; `make final-check-bad` fails every check on its damaged input, as it must | L12, G9, T12 |
-| flat timing across the hierarchy | the project's own run at SS and FF in both modes | script and its bad-input run exist; no routed top to read yet | flow/flat |
+| static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top 2.10% on VDD and 2.15% on VSS, at one node, the register file `u_counters` (every other node within 0.7%; missed) | G9, L12, R5 |
+| top's own cells | at most 30,000 (1.5 x 20,000) | 30,708 at sign-off, buffers and ties aside (missed) | R5 |
+| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass; the top has its GDS and a whole sign-off in both modes that fails: setup -21.4 ps, hold -21.9 ps at FF and -2.6 ps at TT, 45 pins over the slew limit, IR drop, size (the rest pass) | G9, L13, R5 (runs/biotite_ide_final.rst) |
+| the project's final-layout checks | pass at every level | pass on R5 and the partitions' final layouts (SLVT, utilization, outline, channels, pin sides, clock insertion and skew at three corners), except the IR split on the top (2.105% and 2.153% against 1.8%); `make final-check-bad` fails every check on its damaged input, as it must | R5, L15, G11 |
+| flat timing across the hierarchy | the project's own run at SS and FF in both modes | func: setup -21.4 ps at SS (sign-off's), hold -27.0 ps at FF (sign-off -21.9 ps), one GHASH-to-top path at -0.3 ps; shift: the script failed on 28,453 SE pins left free in that mode, now counted as held by the mode | R5 (`make -k flat-timing`) |
 
 
 ## Closed and open
@@ -104,36 +100,19 @@ Open (each is listed in signoff/pending with its figure):
 - The rebuffering timing ECO stage (`make eco-cipher_lane`, E1) is not usable: its
   incremental detailed route did not converge (1.7 million markers in the first pass). The
   lane was closed by the threshold swap instead.
-- The top's route. The tree stage takes the partitions' clock pins off the net, feeds them
-  from the port over their own buffers, and levels the top's registers on the placement
-  estimate (C3 to C5, runs/biotite_ide_clock.rst). Since the routed clock nets do not follow
-  that estimate, the global route stage now levels the tree again on its own parasitics
-  (gate groups, then leaf groups, to a fixed target; the partitions lined up again; the clock
-  buffers then fixed in place), reads the SDC again and repairs (C8). What C8 leaves at the
-  global route: setup -69.0 ps on clock gates' enables that come from across the die (a gate
-  is clocked ahead of its registers by the tree below it), five ingress FIFO leaves 25 to 70
-  ps late after their nets were rerouted in the crowded band at GHASH's pin edge, and hold
-  -11.3 ps on scan shift paths. C8's detailed route (R3) fell by only 7 to 8% an iteration
-  and was stopped in its ninth with 3,728 markers, nearly all under GHASH's pin edge, where
-  the rows were full (runs/biotite_ide_route.rst). The band region now stops 12 um short of
-  the hard blocks (T16: -3.9 ps placed, fullest bin there 65% against T13's 91%). C9, the top
-  rebuilt on it, read -8.1 ps and +1.6 ps at its global route, with 1,150 hold buffers of
-  scan shift paths among the FIFO's flops under GHASH. The chains now take one clock net at a
-  time (T18, C10): 523 hold buffers are left there, and the fullest bin of those rows is 78%
-  (C9: 86%). C10 reads -46.5 ps of setup and +7.2 ps of hold at its global route, which is in
-  the build; its detailed route (R4) came down to 5,786 markers after its third iteration
-  and was stopped for session time, and a full route, fill, GDS and final report are next. Its worst paths start
-  at the egress control's `head_done`, which runs to a NAND2 beside the ingress FIFO's head
-  register in the west (the gate combines it with `head_valid`) and back to clock-gate enables
-  and the config unit's response flag, about 255 ps of buffers and wire; a copy of that gate
-  for the back end is not yet tried (runs/biotite_ide_route.rst).
-- Whole sign-off of the top in both modes, flat timing on routed netlists, the IR drop split,
-  the scan shift of the top's final netlist and `make signoff` (written, not yet run to the
-  end). From a clean checkout the partitions alone took 1 h 52 min (GHASH) and 3 h 4 min (the
-  lane) on four threads each (G10, L14; G11 and L15 took 1 h 53 min and 3 h 18 min), the top
-  to its global route about 1 h 15 min after the lane's views, and its detailed route needs
-  about 2 h more, so `make signoff` takes more than one working session on this machine.
-- The top's own logic is about 30,700 cells against 30,000.
+- The top's sign-off misses on R5 (runs/biotite_ide_final.rst): setup -21.4 ps from
+  `head_done` through a gate that the region script put in the west and back east; hold
+  -21.9 ps at FF from `u_lane3`'s outputs straight into `u_ksb_b`'s pins, which the global
+  route's repair left unbuffered; 45 pins over the slew limit; static drop 2.10% and 2.15% at
+  the register file `u_counters`, against the top's 1.8%.
+- The flow's route-stage report and the threshold-swap choice of R5 timed the clock wrongly,
+  because buffers and their nets share names and the SPEF reader then drops those nets'
+  parasitics; R5's 224 swaps were chosen on wrong paths.
+- `make signoff` has not run to the end: from a clean checkout the partitions take 1 h 53 min
+  (GHASH) and 3 h 18 min (the lane) on four threads each, the top to its global route about
+  1 h 15 min after the lane's views, its detailed route 1 h 24 min on 14 threads, and its
+  sign-off 1 h 30 min, which is more than one working session on this machine.
+- The top's own logic is 30,708 cells against 30,000 (R5).
 - Mutant survivors that the benches cannot reach are argued, not proved
   (runs/function_checks.rst).
 
