@@ -82,7 +82,8 @@ First review
        200-bit beats, keystream in 64-bit beats, ciphertext to GHASH one block a cycle. Band
        sized from the crossing-wire table.
      - top global route (T5): no overflow in the band, 142 overflowing edges at the mouth of
-       the XOR column (open)
+       the XOR column; after the regions and the registered crossings, C10's global route has
+       no overflow (18.8% of resources) and its detailed route (R5) ends with no marker
    * - 9
      - A schoolbook 128x128 multiplier is about 32,500 cells, more than GHASH's budget.
      - high
@@ -95,7 +96,8 @@ First review
      - Back end in the north-east: ``u_ksb_a`` (MY) and ``u_ksb_b`` (R0) face each other
        across the XOR column.
      - top floorplan and placement (T5) with ``u_ksb_a`` MY and ``u_ksb_b`` R0; the global
-       route overflows at the column's mouth (open)
+       route overflowed at the column's mouth in T5, and C10's has no overflow and routes to
+       no marker (R5)
    * - 11
      - After an 8-cycle egress credit stall two data flits leave on consecutive cycles and put
        8 blocks into GHASH in 2 cycles.
@@ -107,7 +109,8 @@ First review
      - Registering every input at its pin puts ``scan_en`` on a flop that toggles in shift.
      - medium
      - ``scan_en`` is never registered. ``rst_n`` goes only to the synchronizer.
-     - scan shift simulation through all 54 chains of the placed top (S4)
+     - scan shift simulation through all 54 chains of the placed top (S4) and of the top's
+       final netlist (S7)
    * - 13
      - A counter seed near 2^64 wraps the invocation counter and repeats an IV under one key.
      - medium
