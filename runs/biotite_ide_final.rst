@@ -104,8 +104,10 @@ func SS        setup -21.4 ps, 9         top to lane +24.6, lane to top +38.1, t
                endpoints (-66.1 ps)      +66.2, GHASH to top -0.3 ps
 func FF        hold -27.0 ps, 96         top to lane +32.3, lane to top -27.0, top to GHASH
                endpoints (-936.2 ps)     +51.2, GHASH to top +6.5 ps
-shift SS       setup +149.5 ps           failed: 28,453 unconstrained endpoints
-shift FF       hold -27.0 ps             failed: 28,453 unconstrained endpoints
+shift SS       setup +149.5 ps           failed: 28,453 unconstrained endpoints; passes
+                                         with the script below
+shift FF       hold -27.0 ps             failed: 28,453 unconstrained endpoints; with the
+                                         script below, fails on hold alone
 =============  ========================  ====================================================
 
 Flat setup equals sign-off's. Flat hold is 5.1 ps worse than sign-off's on the partitions'
@@ -115,7 +117,9 @@ traced. Flat timing also reads a path from GHASH to the top at -0.3 ps of setup.
 The shift runs failed on their own script, not on the design: flat timing frees ``scan_en`` in
 shift mode so that the clock passes the clock gates, and every scan flop's SE pin then has
 nothing to time. The script now counts an endpoint that the mode's case analysis holds constant
-as held by the mode (flow/flat/flat_timing.tcl).
+as held by the mode (flow/flat/flat_timing.tcl, a2008c7). Run again on R5, it counts all
+28,453 as held by the mode: shift SS passes at +149.5 ps, shift FF fails on hold alone
+(-27.0 ps).
 
 Project checks and scan on R5
 -----------------------------
@@ -141,3 +145,160 @@ machine.
 ``make scan-sim-biotite_ide SCAN_STAGE=6_final`` shifted all 54 chains of R5's final netlist with
 the partitions' final netlists (10,928 scan flops of the top, 1,126 cycles of 10 ns, 15,835 of
 47,980 instances kept): SCAN SIM PASS (S7).
+
+T19 and C11: a copy of a shared gate for the region that feeds it
+-----------------------------------------------------------------
+
+The region script (``flow/biotite_ide/regions.tcl``, commit 4e5eb80) now copies a gate for a
+region that both feeds it and reads it. A gate's sources are the regions of the flops and
+memories in its fan-in, found forward through the logic; where a gate has loads in a region
+other than its own that is also among its sources, a copy for that region reads the same nets
+and drives that region's loads. A first form that copied every gate with loads in two regions
+made 3,259 copies and was dropped before placement. The committed form made 627 copies on the
+top's floorplan:
+
+=========================  ======
+home region > copy's       copies
+=========================  ======
+band > front end           467
+back end > band            130
+front end > band           22
+band > back end            6
+back end > front end       1
+front end > back end       1
+=========================  ======
+
+T19 is T18 with those copies, placed from the floorplan in a worktree's own build folder
+(eight threads, as the rules pin the top's placement), and C11 its tree and global route stages,
+unchanged from C10's:
+
+============================  ====================  ====================
+figure                        C10                   C11
+============================  ====================  ====================
+placement                     -3.1 ps, TNS -12.2    -3.1 ps, TNS -19.6
+cells placed                  39,811                40,446
+tree stage report             -98.0 ps, hold -76.0  -64.1 ps, hold -82.8
+setup after levelling (GRT)   -181.8 ps             -161.2 ps
+hold after levelling (GRT)    -43.3 ps              -43.0 ps
+setup after repair            -46.5 ps, TNS -436.6  +3.4 ps, TNS 0
+hold after repair (FF)        +7.2 ps               +4.7 ps
+hold buffers, global route    1,266                 1,236
+cells                         47,971                48,674
+cell area                     8,174 um2             8,237 um2
+overflow                      none (18.8%)          none (18.9%)
+============================  ====================  ====================
+
+R6: C11 routed, filled and written to GDS
+-----------------------------------------
+
+``make final-biotite_ide`` in the same worktree routed C11 on 14 threads. It ran beside R5's
+sign-off and the partitions' own sign-off runs for most of its time, and took 2 h 16 min to
+no marker in its 31st iteration (peak 27.1 GB):
+
+::
+
+  28653 6703 5736 483 221 180 122 112 110 48 26 9 3 3, then 1 for 16 iterations, then 0
+
+The final stage now names the nets apart before the threshold swap is chosen
+(``flow/biotite_ide/unique_names.tcl``), and then moves the drivers of pins over the slew limit
+to SLVT (``flow/biotite_ide/vt_slew.tcl``). Its choosing sessions read:
+
+::
+
+  vt_swap before setup_ps -21.5 tns_ps -25.0 hold_ps -22.4
+  vt_swap round 1 (45 swaps) setup_ps 15.3 tns_ps 0.0 hold_ps -22.4
+  vt_slew before (setup swaps: 45) slew_violations 34 setup_ps 15.3 hold_ps -22.4
+  vt_slew round 1 (33 swaps) slew_violations 1 setup_ps 15.3 hold_ps -22.4
+
+The one pin left over the limit (``_38337_/A``) has a driver that the script leaves alone (a
+register, a clock cell or a block). The final report
+reads +15.3 ps of setup at SS, -22.4 ps of hold at FF, 48,674 cells, SLVT 4.1%.
+
+Before the swaps, the worst setup path is ``head_done`` to the ingress FIFO's head clock gate
+in the band (-21.5 ps): the copy removed the round trip, and what is left is one crossing from
+the back end to a clock gate's enable, which the tree clocks ahead of the registers behind the
+gate. The hold
+misses are R5's: ``u_lane3``'s ``ks_data`` into ``u_ksb_b``.
+
+.. image:: biotite_ide_r6.png
+
+R6's GDS, drawn as R5's.
+
+Whole sign-off of R6
+--------------------
+
+``signoff run signoff/biotite_ide.toml -j 10 --record --out build/signoff/biotite_ide`` judged R6
+in both modes, beside the flat timing and scan runs below, with the partitions' own runs of
+G11 and L15 in the same build folder (clean_rebuild.rst). It took 58 min; drc ended last, 3,427 s
+after the start (236 windows). Its verdict is SIGNOFF FAIL: 24 checks pass (drc, lvs, equiv,
+antenna, routing, clocks and the rest), ``levels`` now passes but failed on the stale pending
+row that the run still read (now removed), and four are open. Setup +15.285 ps and hold
+-22.405 ps were written to runs/signoff.csv; the power figure (240.9 mW, R5 57.8 mW) now counts
+each partition copy with its own run's power, which R5's run could not find on this machine.
+
+===========  ===========================================================================
+check        R6 at sign-off
+===========  ===========================================================================
+slack        setup passes at every corner (+15.3 ps at SS); hold -22.4 ps at FF (57 of
+             23,904 endpoints, -446.8 ps in all), from ``u_lane3``'s ``ks_data`` into
+             ``u_ksb_b``'s write-data pins as in R5; -14.6 ps at SS (5 endpoints) and
+             -11.7 ps at TT (6), on scan links inside ``u_job_generator``
+electrical   one pin over the slew limit at SS (``_38337_/A``, 320.2 ps) and one driver over
+             its capacitance limit at every corner (``_38080_/Y``, 24.57 fF against 23.04)
+ir           as R5: 2.10% on VDD and 2.15% on VSS at ``u_counters.u_macro``
+size         30,708 cells of the top's own, as R5
+===========  ===========================================================================
+
+The scan links that miss hold at SS run from ``u_job_generator.length_entry[1][1]``'s QN
+straight to ``length_entry[1][0]``'s SI. Both flops hang on the ungated register tree, on two
+leaves whose clocks arrive at 556.7 and 652.9 ps at SS after the detailed route, and the link
+has no hold buffer. How the two leaves stood at the global route, and why its repair left the
+link as it was, was not traced.
+
+``_38080_`` is an AOI21 that the slew swap moved from RVT to SLVT for a slew miss on its output;
+the SLVT cell's capacitance limit is lower than the RVT cell's, and the swap script does not
+check it.
+
+Flat timing of R6
+-----------------
+
+``make -k flat-timing`` on R6, with the script that counts endpoints held by the shift mode:
+
+=============  ============================  ================================================
+mode, corner   worst                         by crossing
+=============  ============================  ================================================
+func SS        setup +15.3 ps, passes        top to lane +20.5, lane to top +51.7, top to
+                                             GHASH +47.6, GHASH to top +39.3 ps
+func FF        hold -27.2 ps, 79 endpoints   top to lane +26.4, lane to top -27.2, top to
+                                             GHASH +55.3, GHASH to top +8.6 ps
+shift SS       setup +148.9 ps, passes       28,453 endpoints held by the mode
+shift FF       hold -27.2 ps, 79 endpoints   28,453 endpoints held by the mode
+=============  ============================  ================================================
+
+The flat runs time hold at FF only, so the SS and TT hold misses that sign-off reads on R6's
+scan links are not in them; that is a gap of the flat script, listed as a weakness.
+``make flat-timing-bad`` ran with the new script on R5's netlists: all three faults (a GHASH net
+without parasitics, a missing lane netlist, and egr_valid without an output delay in shift)
+fail the run for their own reason, as they must (FLAT TIMING BAD PASS).
+
+Project checks and scan on R6
+-----------------------------
+
+``make -k final-checks`` on R6 and the partitions' final layouts: SLVT 4.1% of 48,674 cells,
+outline, channels and pin sides as R5, the partitions as before: all pass. Clock insertion and
+skew (no limit stated):
+
+=======  ==============================  ==============================  ==========================
+corner   all clock sinks (10,939)        port registers (1,125)          hard blocks' pins (9)
+=======  ==============================  ==============================  ==========================
+SS       491.3 to 695.3 ps               621.1 to 675.4 ps, 54.3 ps      491.3 to 664.3 ps
+TT       376.3 to 554.0 ps               472.2 to 530.4 ps, 58.2 ps      376.3 to 516.8 ps
+FF       311.7 to 475.1 ps               387.1 to 454.2 ps, 67.0 ps      311.7 to 431.5 ps
+=======  ==============================  ==============================  ==========================
+
+The IR split now reads the partitions' own runs on this machine: lane 0.529% and 0.475%, GHASH
+0.491% and 0.441%, each within its 0.7%. The top's share is read from its sign-off report, which
+that run did not have yet; R6's sign-off reads 2.10% and 2.15%, over the top's 1.8%.
+
+``make scan-sim-biotite_ide SCAN_STAGE=6_final`` on R6: SCAN SIM PASS on all 54 chains (S8,
+scan_and_fourstate.rst).

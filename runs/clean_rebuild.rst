@@ -47,5 +47,11 @@ At the start of a later pass the machine's build folder was empty, and both part
 built again from the committed files of commit bf7e739 (``make views-cipher_lane`` and ``make
 views-ghash_unit`` side by side, four threads each). The final netlists, DEFs and the lane's
 swap list have the same checksums as above: GHASH took 1 h 53 min and the lane 3 h 18 min from
-synthesis to their views. G9's and L13's sign-offs stand for them; ``signoff run`` was not run
-on them again.
+synthesis to their views. G9's and L13's sign-offs stood for them at first.
+
+The top's sign-off then asked for a run of each partition's own on the GDS that it merges
+(check ``levels``), so ``signoff run signoff/cipher_lane.toml -j 3 --record`` and the same for
+``ghash_unit`` judged L15's and G11's layouts on this machine, side by side, with the partitions' files of
+d8cd860. Both read SIGNOFF PASS (the lane 25 checks, GHASH 26), with G9's and L13's figures:
+setup +15.3 ps and hold +7.1 ps for the lane, +26.5 ps and +4.7 ps for GHASH, 12,246 and 22,846
+timed endpoints, so runs/signoff.csv did not change.

@@ -82,6 +82,10 @@ R4   biotite_ide  route of C10 stopped, 5,786 left
 S6   biotite_ide  scan shift of T18 placement                                                        39820
 R5   biotite_ide  C10 routed, final, sign-off       -21.4      -65.8    -21.9             0    8174  47971
 S7   biotite_ide  scan shift of R5 final netlist                                                     47980
+T19  biotite_ide  T18 with copies of shared gates   -3.1       -19.6    0.5                    7219  40446
+C11  biotite_ide  T19 levelled, repaired at GRT     3.4        0.0      4.7     0              8237  48674
+R6   biotite_ide  C11 routed, final, sign-off       15.3       0.0      -22.4             0    8237  48674
+S8   biotite_ide  scan shift of R6 final netlist                                                     48683
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -127,4 +131,7 @@ clock net at a time, and C10 its tree and global route stages, as C9's; R4 is C1
 route on 14 threads, stopped for session time after its third iteration (biotite_ide_route.rst).
 S6 is the scan shift of T18's chains (scan_and_fourstate.rst).
 R5 is C10's full detailed route, fill, final report and GDS, and its slack and hold are
-sign-off's; S7 is the scan shift of its final netlist (biotite_ide_final.rst).
+sign-off's; S7 is the scan shift of its final netlist (biotite_ide_final.rst). T19 places the
+top with a copy of each shared gate for the region that feeds it, C11 is its tree and global
+route, and R6 C11's route, final stage and GDS, with sign-off's slack and hold
+(biotite_ide_final.rst); S8 is the scan shift of R6's final netlist (scan_and_fourstate.rst).

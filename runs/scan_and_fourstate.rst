@@ -127,3 +127,7 @@ chain's bits equal, in 111 s for the whole target with the partitions' placed ne
 S7 is R5, the top's first final netlist (biotite_ide_final.rst): ``make scan-sim-biotite_ide
 SCAN_STAGE=6_final`` shifts all 54 chains with the partitions' final netlists, 1,126 cycles of
 10 ns, and every chain's bits are equal (SCAN SIM PASS).
+
+S8 is R6, the top's second final netlist, with its copies of shared gates: the same target
+shifts all 54 chains with the partitions' final netlists (16,032 of 48,683 instances kept,
+1,126 cycles of 10 ns), every chain's bits equal (SCAN SIM PASS).
