@@ -35,8 +35,8 @@ passes, each with a whole sign-off in both modes (runs/biotite_ide_final.rst):
   one over its capacitance limit, static drop 2.10% at the register file as R5, and the top's
   own cells; the other 24 checks pass, drc and lvs among them.
 
-Flat timing of R5 and R6 across the hierarchy agrees with sign-off on setup and reads hold up
-to 5 ps worse.
+Flat timing of R5 and R6 across the hierarchy agrees with sign-off on setup and reads hold at FF
+about 5 ps worse.
 
 Figures are from the runs named in the last column (records in runs/). The RTL is frozen at
 commit af95aaa, its last change, on which the function checks ran (runs/rtl_freeze.rst). L13
