@@ -35,12 +35,14 @@ place-all: $(foreach block,$(PARTITIONS),place-$(block))
 
 # INPUT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
-# stage is redone on a change of content, not of a file's time.
+# stage is redone on a change of content, not of a file's time. Its new copy has a name of its
+# own for each shell, so that two make processes that check the same stamp side by side
+# (make signoff) cannot see each other's half-written copy and rewrite the stamp.
 define stamp
 $(BUILD)/$(1)/$(2).inputs: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(3); echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@t=$$@.new.$$$$$$$$; { sha256sum $(3); echo '$(4)'; } > $$$$t && \
+	  if cmp -s $$$$t $$@; then rm $$$$t; else mv $$$$t $$@; fi
 endef
 
 # PARTITION STAGES

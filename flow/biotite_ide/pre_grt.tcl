@@ -29,8 +29,18 @@ proc repair_design_helper {args} {
   hold_clock_cells 1
   flow_repair_design_helper {*}$args
 }
+
+# KEYSTREAM BUFFER HOLD
+# R6 left this repair at +10 ps of hold and read -22.4 ps at FF after the detailed route on 57
+# paths from u_lane3 into u_ksb_b's write data: the global route's parasitics make the
+# partitions' clock feed 25 ps and the lane-to-SRAM wires 15 ps slower than their routed
+# extraction. The keystream buffers' clock pins carry 35 ps more hold uncertainty than the
+# constraint's 8 ps while this repair runs, and the SDC written after it has the constraint's own.
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
+  set keystream_clocks [get_pins {u_ksb_a.u_macro/clk u_ksb_b.u_macro/clk}]
+  set_clock_uncertainty -hold 43 $keystream_clocks
   flow_repair_timing_helper -max_buffer_percent 40 {*}$args
+  unset_clock_uncertainty -hold $keystream_clocks
   hold_clock_cells 0
 }

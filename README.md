@@ -209,8 +209,14 @@ own checks, each with its bad input: the final-layout checks (`make final-checks
 the bump points that sign-off reads (`make sources-check`), flat timing across the hierarchy
 (`make flat-timing`), the scan shift of every chain on the final netlists of both revisions, the
 four-state run, the count of the revision's changed instances (`make north-count`) and the
-hand-off views of both revisions. It takes more than one working session and has not yet run
-to the end.
+hand-off views of both revisions. Independent steps run side by side with pinned thread
+counts (flow/signoff.sh): the two partitions on four threads each with the top's synthesis and
+placement beside them, each partition's sign-off as soon as its layout is built, and the
+revision north beside the top's sign-off. Every step prints its start, end and thread count,
+and a step whose inputs failed is reported as failed, not run. Its critical path is the lane's
+build (3 h 18 min in L15), the top's tree, global and detailed route (about 3 h 30 min in R6),
+the timing ECO and north's route, so it still takes more than one working session, and it has
+not yet run to the end.
 
 ## Tools
 
