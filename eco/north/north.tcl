@@ -54,23 +54,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Only new, resized and moved cells may move: the rest are locked for the legalizer.
-proc legalize_moved {block cells_before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [cell_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-}
+# Only new, resized and moved cells may move, and none into the band in front of a hard
+# block's pins (flow/lib/pin_bands.tcl).
+source $::env(PROJECT_DIR)/flow/lib/pin_bands.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
@@ -255,7 +241,7 @@ foreach net [$block getNets] {
       [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
   }
 }
-legalize_moved $block $cells_before
+legalize_outside_bands $block $cells_before $report
 global_route -allow_congestion
 global_route -start_incremental
 
@@ -274,7 +260,7 @@ hold_clock_cells 0
 report_timing_state $report repaired
 
 # LEGALIZATION
-legalize_moved $block $cells_before
+legalize_outside_bands $block $cells_before $report
 
 # NETS TO REROUTE
 set changed_cells 0

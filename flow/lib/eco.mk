@@ -7,7 +7,8 @@ ECO_VARIANT := eco
 # Setup aims 20 ps over the goal, since a changed net is judged on its global route until it is
 # extracted. Hold aims 15 ps over, because flat timing at the top reads hold inside a block 4 to
 # 6 ps worse than the block alone. Slew and capacitance aim 20% under their limits.
-ECO_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+ECO_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+  ECO_PIN_KEEPOUT=6
 
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
@@ -27,7 +28,8 @@ eco_route_settings := ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_
 eco_route = ECO_ROUNDS=$(ECO_ROUNDS) $(CURDIR)/flow/lib/eco_rounds.sh $(1) $(2) \
   DETAILED_ROUTE_END_ITERATION=$(ECO_ROUND_ITERATIONS)
 eco_scripts := flow/lib/eco.mk flow/lib/eco_hold_wires.py flow/lib/eco_route.tcl \
-  flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh
+  flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh \
+  flow/lib/pin_bands.tcl
 
 # The arguments name the block, the macro that runs the flow for it, and the script that its
 # final report sources first.
