@@ -505,9 +505,10 @@ destroyed, together with those of the cells beside a changed cell in its row. Th
 keep their wires take the base's guides again and are held as special nets, whose shapes the
 detailed router treats as fixed, while it routes the rest on eight threads. The route runs in
 rounds of 17 passes. Each later round releases the nets that the last round's markers name
-and those with a wire within 0.25 um of a marker, held ones included, and holds every other
-net, so that a marker against a held wire can still be cleared. A released net keeps its wire
-and its guides, and the router rips up only what stands in a marker.
+and those with a wire within 0.25 um of a marker (2.0 um after the second round), held ones
+included, and holds every other net, so that a marker against a held wire can still be cleared.
+A released net keeps its wire and its guides, and the router rips up only what stands in a
+marker.
 
 Count
 ~~~~~

@@ -362,3 +362,42 @@ E11 repeats E10's second round from E10's first with a release reach of 2.0 um i
 on (78 against 146 after pass 5). It was stopped there to leave E10 the cores, so the stage
 keeps 0.25 um, and whether the wider reach ends lower was not seen.
 
+
+E12: pin bands
+--------------
+
+E12 tried the second of those steps on a copy of R6 (scripts of f205697, six threads). A band
+6 um deep in front of each hard block's pins, as long as its pins on that side, was a placement
+blockage while the changed cells were legalized, and a changed cell inside one was first moved
+out of it on the side away from the block. The repair was E10's (372 cells changed, hold
++10.0 ps, setup +15.3 ps, no slew or capacitance pin after legalization), and 41 cells left a
+band: 24 at ``u_ksb_b``, 9 at ``u_ksb_a``, 4 at the register file ``u_key_store`` and 4 above
+``u_lane3``.
+
+Round 1 ended higher than E10's, and its cluster grew and moved west:
+
+::
+
+  E12 round 1: 5,927 1,550 1,164 577 468 411 366 356 326 307 287 273 246 234 222 219 214
+
+  markers between x 360 and 380 um, y 180 and 200 um    E10: 139    E12: 197
+  of them in x 360 to 370 um                            E10:  12    E12:  52
+
+The cluster is not in the channel in front of the pins but in the egress datapath's cells west
+of them, where the SRAM's read data (``ksb_high_read``, 59 mentions in E12's markers there) and
+``scan_enable_19_3_net`` (43) run on M2 and M3. The cells moved out of the band landed in that
+logic. The bands were taken out of the flow again.
+
+The hold buffers in that area exist because the global route's repair left the lane-to-SRAM
+paths at +10 ps, 32 ps short of what the routed extraction reads at FF. From 43442a8 on, that
+repair gives the keystream buffers' clock pins 35 ps more hold uncertainty (43 ps in place of
+the constraint's 8 ps), so these buffers are placed before the detailed route, among nets that
+are all free to move. On R6's database that uncertainty moves the worst hold path into
+``u_ksb_b`` from -11.6 to -46.6 ps with placement parasitics and back again once it is unset,
+and the SDC written afterwards holds only the clock's own 8 ps. The base is being routed again
+with it and with the grid of 3431851 (R7).
+
+The release after the second round now reaches 2.0 um (ECO_RELEASE_REACH_LATE), since E10's
+third round, with 0.25 um, released 203 nets around 17 markers and cleared one marker in eight
+passes, while E11's 2.0 um was ahead of E10 in every pass that it ran. The first release keeps
+0.25 um.

@@ -100,6 +100,7 @@ E9   biotite_ide  ECO in rounds, wires lost         +15.3 est  0        10.0    
 I2   biotite_ide  I1, tree held in repair, GRT      4.8        0.0      2.9     0                    48332
 E10  biotite_ide  ECO rounds, stopped in round 3    +15.3 est  0        10.0              18
 E11  biotite_ide  E10 round 2, 2 um reach, stopped  +15.3 est  0        10.0              78
+E12  biotite_ide  ECO round 1, pin bands            +15.3 est  0        10.0              214
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst

@@ -54,9 +54,23 @@ foreach net [$block getNets] {
   }
 }
 
-# Only new, resized and moved cells may move, and none into the band in front of a hard
-# block's pins (flow/lib/pin_bands.tcl).
-source $::env(PROJECT_DIR)/flow/lib/pin_bands.tcl
+# Only new, resized and moved cells may move: the rest are locked for the legalizer.
+proc legalize_moved {block cells_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
 
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
@@ -241,7 +255,7 @@ foreach net [$block getNets] {
       [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
   }
 }
-legalize_outside_bands $block $cells_before $report
+legalize_moved $block $cells_before
 global_route -allow_congestion
 global_route -start_incremental
 
@@ -260,7 +274,7 @@ hold_clock_cells 0
 report_timing_state $report repaired
 
 # LEGALIZATION
-legalize_outside_bands $block $cells_before $report
+legalize_moved $block $cells_before
 
 # NETS TO REROUTE
 set changed_cells 0

@@ -5,7 +5,7 @@
 # of the base's, with the revision's flit budgets in the functional mode.
 north_eco = $(top_route) FLOW_VARIANT=north CORNERS="slow typ fast" ECO_SOURCE=$(TOP_VARIANT) \
   NORTH_SDC=$(CURDIR)/eco/north/biotite_ide.func.sdc \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 ECO_PIN_KEEPOUT=6
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
 $(eval $(call stamp,$(top),north,eco/north/north.tcl eco/north/biotite_ide.func.sdc \
   $(eco_scripts) flow/lib/clock_hold.tcl flow/lib/supplies.tcl,$(north_eco) $(eco_route_settings)))
 

@@ -102,7 +102,7 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
 # again incrementally in rounds (flow/lib/eco.tcl, flow/lib/eco_rounds.sh), then finished as above. The
 # clock tree is left as it is. Setup is not repaired unless it fails, since the threshold swap
 # of the final steps takes it to 15 ps. The route runs on eight threads, so that it repeats.
-top_eco = $(top_route) FLOW_VARIANT=eco CORNERS="slow typ fast" ECO_SOURCE=base ECO_PIN_KEEPOUT=6 \
+top_eco = $(top_route) FLOW_VARIANT=eco CORNERS="slow typ fast" ECO_SOURCE=base \
   ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
 $(eval $(call stamp,$(top),eco,flow/lib/eco.tcl flow/lib/clock_hold.tcl $(eco_scripts) flow/lib/supplies.tcl,$(top_eco) $(eco_route_settings)))
 

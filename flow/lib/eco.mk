@@ -7,8 +7,7 @@ ECO_VARIANT := eco
 # Setup aims 20 ps over the goal, since a changed net is judged on its global route until it is
 # extracted. Hold aims 15 ps over, because flat timing at the top reads hold inside a block 4 to
 # 6 ps worse than the block alone. Slew and capacitance aim 20% under their limits.
-ECO_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-  ECO_PIN_KEEPOUT=6
+ECO_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
 
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 
@@ -24,12 +23,14 @@ eco_hold = mkdir -p $(subst /results/,/logs/,$(1)) && ECO_HOLD_IN=$(1)/5_1_grt.o
 # E8's markers from 165 to 529, 188 to 1,049 and 195 to 1,140.
 ECO_ROUNDS := 4
 ECO_ROUND_ITERATIONS := 16
-eco_route_settings := ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS)
-eco_route = ECO_ROUNDS=$(ECO_ROUNDS) $(CURDIR)/flow/lib/eco_rounds.sh $(1) $(2) \
+ECO_RELEASE_REACH := 0.25
+ECO_RELEASE_REACH_LATE := 2.0
+eco_route_settings := ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_ITERATIONS) \
+  ECO_RELEASE_REACH=$(ECO_RELEASE_REACH) ECO_RELEASE_REACH_LATE=$(ECO_RELEASE_REACH_LATE)
+eco_route = $(eco_route_settings) $(CURDIR)/flow/lib/eco_rounds.sh $(1) $(2) \
   DETAILED_ROUTE_END_ITERATION=$(ECO_ROUND_ITERATIONS)
 eco_scripts := flow/lib/eco.mk flow/lib/eco_hold_wires.py flow/lib/eco_route.tcl \
-  flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh \
-  flow/lib/pin_bands.tcl
+  flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh
 
 # The arguments name the block, the macro that runs the flow for it, and the script that its
 # final report sources first.

@@ -75,10 +75,21 @@ report_timing_state $report repaired
 report_check_types -max_slew -max_capacitance -digits 1 > $::env(REPORTS_DIR)/eco_repaired_drv.txt
 
 # LEGALIZATION
-# Only new and resized cells may move, and none into the band in front of a hard block's pins.
-source $::env(PROJECT_DIR)/flow/lib/pin_bands.tcl
-legalize_outside_bands $block $cells_before $report
-report_timing_state $report legalized
+# Only new and resized cells may move: the rest are locked for the legalizer and released after.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 
 # NETS TO REROUTE
 set changed_cells 0

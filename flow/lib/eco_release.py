@@ -14,12 +14,16 @@ from eco_hold_wires import hold, read_held, shapes, special_shapes, write_held  
 # stands in a marker, as in its incremental mode. In E9 the second round rerouted such nets from
 # their guides alone, and its markers fell only from 4,503 to 1,606 in seven passes. Trunk nets
 # of the clock tree (those with a non-default rule) and the supplies stay as they are. Every
-# other net that the last round routed is held from now on.
+# other net that the last round routed is held from now on. After the second round the reach is
+# ECO_RELEASE_REACH_LATE: E10's third round released 203 nets around the 17 markers left at
+# u_ksb_b's pins and cleared one marker in eight passes, while E11, which released 3,279 nets
+# with a 2.0 um reach after the first round, led E10 by 78 markers to 146 after five passes.
 
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
 round_done = int(os.environ["ECO_ROUND"])
-reach_um = float(os.environ.get("ECO_RELEASE_REACH", "0.25"))
+reach_um = float(os.environ["ECO_RELEASE_REACH"] if round_done < 2
+                 else os.environ["ECO_RELEASE_REACH_LATE"])
 
 db = odb.dbDatabase.create()
 odb.read_db(db, f"{results}/eco_r{round_done}_routed.odb")
