@@ -61,7 +61,7 @@ level  mutant  change                                                  answer (p
 =====  ======  ======================================================  ========================
 top    1       ``front_last`` dropped from GHASH's carry decision      ``ghash_carry``
 top    12      ``EPOCH_LEN`` counter write data, ``op[1]`` stuck at 0  ``config_counter_data``
-top    15      lane 0 clears entry 1 on a take from entry 0            listed, undecided
+top    15      entry 0 kept on a take from it, cleared on one from 1    ``top_input_valid``
 top    91      stage A waits behind every segment but a switch check   listed, timing only
 top    94      lane 0's output entry 0 loaded by every result          ``lane_result_entry``
 top    96      ``b_kind`` loaded when idle, held on a key issue        ``scheduler_stage_kind``
@@ -106,17 +106,32 @@ lane_result_entry       PASS        8 s             FAIL
 lane_result_latency     PASS        1 s             FAIL
 lane_take_spacing       PASS        19 s            FAIL
 top_lane_contract       PASS        under 1 s       FAIL
-top_input_valid         TIMEOUT     30 min          FAIL
+top_input_valid         PASS        10 s            FAIL
 ======================  ==========  ==============  ==========
 
-Mutant 15 stays listed. It changes the outputs only when lane 0 takes a job from entry 1 while
-entry 0 already holds the next complete job. Under the partition contract alone that happens:
-with a sender that uses each credit in the cycle it returns, a bounded run (smtbmc, 40 cycles)
-finds a difference at cycle 29. ``top_input_valid`` therefore runs lane 0 under the top's own
-credit loop, which ``top_lane_contract`` proves, with a shadow of the mutant queue. abc pdr
-left it undecided at its 30-minute time-out, and a bounded run with smtbmc found no difference
-in 40 cycles from the start of a reset. That bounds the search but proves nothing beyond it, so
-the proof is kept out of ``mutant-proofs`` and has a target of its own.
+Mutant 15 keeps lane 0's entry 0 valid on a take from it and clears it on a take from entry 1
+instead (the table of the first proofs described it the other way round; the sign-off netlist
+flips the ``read_index == 0`` term of ``entry_valid_next[0]``). It changes the outputs only when
+lane 0 takes a job from entry 1 while entry 0 already holds the next complete job. Under the
+partition contract alone that happens: with a sender that uses each credit in the cycle it
+returns, a bounded run (smtbmc, 40 cycles) finds a difference at cycle 29. ``top_input_valid``
+therefore runs lane 0 under the top's own credit loop, which ``top_lane_contract`` proves, with
+a shadow of the mutant queue. abc pdr left that proof undecided at its 30-minute time-out, so it
+now runs k-induction on smtbmc with z3. Its check module also proves the invariants that the
+induction step needs: the shadow's state against lane 0's queue, the count of the two credits
+through the sender, the delay and the lane, and the order of the queue's entries. The step
+holds at a length of 17 cycles, and the proof passes in 10 to 16 s::
+
+  SBY [top_input_valid] summary: successful proof by k-induction.
+  SBY [top_input_valid] DONE (PASS, rc=0)
+
+Its bad patch (entries never cleared by a take) fails in the base case at step 13. The proof is
+now part of ``make mutant-proofs``, and we ran it and its bad patch again from the root Makefile
+(``make mutant-proof-top_input_valid mutant-proof-bad-top_input_valid``, 16 s for both). With the same proof and a sender that uses each credit at once, a bounded run fails at
+step 29, as the first bounded run did, so the shadow does see the mutant, and a cover run of 44
+steps reached a take from entry 1 and a full ring. In the run of the whole set beside the top's
+global route, ``lane_second_beat`` hit its 30-minute time-out (9 min 38 s before, none of its
+inputs changed), so a loaded machine can make ``make mutant-proofs`` fail on time alone.
 
 The two timing-only mutants stay listed. With mutant 91 a segment that needs no switch check
 holds stage A for a cycle, so the scheduler takes a segment or a key job every 3 cycles

@@ -6,14 +6,13 @@
 MUTANT_BUILD := $(or $(BUILD),build)/mutants
 MUTANT_PROOFS := ghash_launch_age ghash_job_step ghash_carry config_counter_data \
   scheduler_stage_kind lane_last_round lane_slot_load lane_second_beat lane_result_entry \
-  lane_result_latency lane_take_spacing top_lane_contract
-MUTANT_UNDECIDED := top_input_valid
+  lane_result_latency lane_take_spacing top_lane_contract top_input_valid
 MUTANT_PATCHED := ghash_launch_age ghash_job_step ghash_carry config_counter_data \
   scheduler_stage_kind lane_second_beat lane_result_entry top_input_valid
 
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs: $(MUTANT_PROOFS:%=mutant-proof-%)
-mutant-proofs-bad: $(MUTANT_PROOFS:%=mutant-proof-bad-%) $(MUTANT_UNDECIDED:%=mutant-proof-bad-%)
+mutant-proofs-bad: $(MUTANT_PROOFS:%=mutant-proof-bad-%)
 
 # $(1) proof, $(2) run folder, $(3) patch for variant/rtl/ or nothing
 define mutant_run
@@ -38,6 +37,4 @@ mutant-proof-bad-$(1): tests/mutants/$(1)_bad.patch
 	@echo 'MUTANT PROOF BAD PASS: $(1) fails on its bad patch'
 endef
 
-# A proof in MUTANT_UNDECIDED has a target of its own but is left out of mutant-proofs, because
-# the prover does not decide it within its time-out. Its survivor stays listed.
-$(foreach proof,$(MUTANT_PROOFS) $(MUTANT_UNDECIDED),$(eval $(call mutant_proof,$(proof))))
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))

@@ -136,6 +136,10 @@ module top_input_valid_check (
   logic [255:0] shadow_state;
   logic [511:0] shadow_key;
   logic [31:0]  shadow_tag;
+  logic [1:0]   shadow_valid;
+  logic         shadow_read;
+  logic         shadow_write;
+  logic         shadow_held;
 
   lane_input_queue_mutant u_shadow (
     .clk         (clk),
@@ -150,7 +154,11 @@ module top_input_valid_check (
     .head_next   (head_next),
     .entry_state (shadow_state),
     .entry_key   (shadow_key),
-    .entry_tag   (shadow_tag)
+    .entry_tag   (shadow_tag),
+    .entry_valid (shadow_valid),
+    .read_index  (shadow_read),
+    .write_index (shadow_write),
+    .first_held  (shadow_held)
   );
 
   logic [127:0] entry_state [2];
@@ -176,6 +184,66 @@ module top_input_valid_check (
         assert (entry_state[e] == u_lane0.entry_state[e]);
         assert (entry_key[e] == u_lane0.entry_key[e]);
         assert (entry_tag[e] == u_lane0.entry_tag[e]);
+      end
+    end
+  end
+
+  // INDUCTION INVARIANTS
+  // k-induction takes each of these as given in the cycles before the one it proves, and
+  // proves it along with the checks above.
+  logic       queue_read;
+  logic [1:0] queue_valid;
+  logic       queue_write;
+  logic [3:0] credit_tokens;
+  logic [3:0] lane_jobs;
+
+  assign queue_read = u_lane0.u_input_queue.read_index;
+  assign queue_valid = u_lane0.u_input_queue.entry_valid;
+  assign queue_write = u_lane0.u_input_queue.write_index;
+
+  // A credit is with the sender, on its way back through the delay, or held by a job between
+  // the sender's pins and the lane's credit flop.
+  assign credit_tokens = 4'(u_contract.credits)
+                         + 4'(u_contract.credit_history[1])
+                         + 4'(u_contract.credit_history[2])
+                         + 4'(u_contract.credit_history[3])
+                         + 4'(u_contract.outstanding);
+  assign lane_jobs = 4'(u_lane0.beat_valid && u_lane0.beat_first)
+                     + 4'(u_lane0.beat_valid && !u_lane0.beat_first)
+                     + 4'(queue_valid[0])
+                     + 4'(queue_valid[1])
+                     + 4'(job_credit);
+
+  always_comb begin
+    // Shadow state
+    assert (shadow_state == {u_lane0.entry_state[0], u_lane0.entry_state[1]});
+    assert (shadow_key == {u_lane0.entry_key[0], u_lane0.entry_key[1]});
+    assert (shadow_tag == {u_lane0.entry_tag[0], u_lane0.entry_tag[1]});
+    assert (shadow_read == queue_read);
+    assert (shadow_write == queue_write);
+    assert (shadow_held == u_lane0.u_input_queue.first_held);
+    assert (shadow_valid[1] == queue_valid[1]);
+    if (!queue_read) begin
+      assert (shadow_valid[0] == queue_valid[0]);
+    end
+
+    // Credit count
+    if (u_contract.started) begin
+      assert (credit_tokens == 4'd2);
+    end
+
+    if (u_lane0.reset_n) begin
+      // Jobs in the lane
+      assert (4'(u_contract.outstanding) == lane_jobs);
+
+      // Queue order
+      if (!queue_valid[queue_read]) begin
+        assert (!queue_valid[!queue_read]);
+        assert (queue_write == queue_read);
+      end else if (!queue_valid[!queue_read]) begin
+        assert (queue_write != queue_read);
+      end else begin
+        assert (queue_write == queue_read);
       end
     end
   end

@@ -81,7 +81,7 @@ estimates.
 |---|---|---|---|
 | throughput, 1-flit batches, LD change every batch | at most 4,000 cycles per 1,000 flits | 4,000 | bench `test=workload` (runs/function_checks.rst) |
 | flits that wait for keystream (41-cycle lead) | 0 | 0 | bench `test=workload` |
-| bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80%, lane 90% and 95%, GHASH 100% and 90%; 12 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`), top 15 undecided, top 91 and 99 timing-only | runs/function_checks.rst |
+| bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80%, lane 90% and 95%, GHASH 100% and 90%; 13 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`, top 15 by k-induction), top 91 and 99 timing-only | runs/function_checks.rst |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
@@ -122,8 +122,8 @@ Closed:
   Python reference model (model/), checked against the FIPS-197 AES-256 example and the
   AES-256 GCM test cases of McGrew and Viega.
 - Full-size RTL of every level, frozen at af95aaa; self-checking benches at every level with
-  100% line and branch coverage and the mutant scores above; 12 of 13 survivors proved
-  equivalent (`make mutant-proofs`, each proof with a bad patch that must fail).
+  100% line and branch coverage and the mutant scores above; all 13 survivors that change a
+  specified cycle proved equivalent (`make mutant-proofs`, each proof with a bad patch that must fail).
 - The top's RTL assertions wait for a reset of the specified minimum length (827b5cb), so a run
   from a random state no longer stops on them.
 - Constraints by level and mode; every level placed within the goal; GHASH and the lane
@@ -166,8 +166,8 @@ Open (each is listed in signoff/pending with its figure):
   per-layer global-route capacities cut the router's CPU time by 28% (L16), but are not yet in
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
   15 to 17 minutes a run at two threads, six runs.
-- Top mutant 15 is undecided, and top mutants 91 and 99 change only timing that no specified
-  cycle fixes (runs/function_checks.rst).
+- Top mutants 91 and 99 change only timing that no specified cycle fixes
+  (runs/function_checks.rst).
 
 Known weaknesses: the top's tree is balanced on the global route's estimate of its clock wires,
 which the routed nets beat by up to 75 ps on some branches; the global route's parasitics also

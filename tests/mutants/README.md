@@ -23,6 +23,21 @@ latch and no clock gate AND is left, so an unconverted gate stops the proof with
 prover is `abc pdr`, with z3 for the witness, because the scheduler and the configuration unit
 hold 64-bit sums.
 
+`top_input_valid` is the exception. abc pdr leaves it undecided after 30 minutes, so it runs
+k-induction on smtbmc with z3, 24 steps deep. Its check module also asserts the invariants
+that the induction step needs, and the same run proves them:
+
+- the shadow's entries, pointers and first-beat flag equal lane 0's, and so does its entry 1
+  flag, and its entry 0 flag too while the read pointer is at entry 0;
+- the sender's credits, the three credits in the delay and the contract's outstanding jobs add
+  up to 2;
+- out of reset, the outstanding jobs are those in lane 0's beat register, its valid entries and
+  its credit flop;
+- the valid entries start at the read pointer, and the write pointer is the first entry after
+  them.
+
+With them, the induction step holds at a length of 17 cycles.
+
 ## Proofs
 
 | proof | survivor | kind | bad patch |
@@ -39,11 +54,7 @@ hold 64-bit sums.
 | `lane_result_latency` | for `lane_result_entry`: every result 14 cycles after its take | check, any input | 13 rounds |
 | `lane_take_spacing` | for `lane_result_entry`: no take with two others in the 3 cycles before it | check, lane contract | credit returned a cycle early |
 | `top_lane_contract` | for the top's lane survivors: the job generator and band register keep the lane contract, first beats 3 or more cycles after their credit | check | three lane credits after reset |
-| `top_input_valid` | top: lane 0's input queue clears entry 1 on a take from entry 0 | shadow of `lane_input_queue`, lane contract with the top's credit delay, undecided | entries never cleared by a take |
-
-`top_input_valid` is left out of `make mutant-proofs`, because abc pdr does not decide it
-within its 30-minute time-out, and its survivor stays listed. `make mutant-proof-top_input_valid` runs it
-alone, and its bad patch is part of `make mutant-proofs-bad`.
+| `top_input_valid` | top: lane 0's input queue keeps entry 0 on a take from it and clears it on a take from entry 1 | shadow of `lane_input_queue`, lane contract with the top's credit delay, k-induction | entries never cleared by a take |
 
 ## Environment rules
 
@@ -79,5 +90,5 @@ alone, and its bad patch is part of `make mutant-proofs-bad`.
 | `lane_environment.sv`, `lane_checks.sv`, `top_lane_checks.sv` | `read_slang` | lane contract, checks and shadows |
 
 A proof leaves its status in `build/mutants/NAME/NAME/status`. The witness reader cannot name
-the unpacked arrays, so the scripts write no trace. Rerun a failure with `mode bmc` and
-`smtbmc z3` to get one.
+the unpacked arrays, so the abc scripts write no trace. Rerun a failure with `mode bmc` and
+`smtbmc z3` to get one. `top_input_valid` writes its own.
