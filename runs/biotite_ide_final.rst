@@ -302,3 +302,84 @@ that run did not have yet; R6's sign-off reads 2.10% and 2.15%, over the top's 1
 
 ``make scan-sim-biotite_ide SCAN_STAGE=6_final`` on R6: SCAN SIM PASS on all 54 chains (S8,
 scan_and_fourstate.rst).
+
+C12 and R7: the new grid with the keystream buffers' hold margin
+----------------------------------------------------------------
+
+C12 is the top's tree stage of 3431851 routed globally with the scripts of 43442a8: the grid of
+I1 (runs/biotite_ide_ir.rst), the clock tree's cells held during every repair, and 35 ps more
+hold uncertainty on ``u_ksb_a``'s and ``u_ksb_b``'s clock pins while the global route's repair
+runs (flow/biotite_ide/pre_grt.tcl). The floorplan, placement and tree stages were built again
+by ``make final-biotite_ide`` because the grid is in the floorplan's stamp. A first attempt
+with the grid alone was stopped in its hold repair, when E12 had shown that the ECO's hold
+buffers west of ``u_ksb_b`` are what its route cannot clear.
+
+The hold repair found 1,598 endpoints under its margin (1,440 without the extra uncertainty)
+and spent most of its 48 minutes on the keystream buffers' write data:
+
+::
+
+  iteration | WNS (ps) | endpoint
+          0 |  -31.3   | u_ksb_b.u_macro/wd_in[128]    (with the extra 35 ps)
+       1620 |  -11.5   | u_ksb_b.u_macro/wd_in[156]
+       1650 |   +0.2   | u_ksb_b.u_macro/wd_in[169]
+      final |   +6.2   | u_counters.u_macro/ren_in
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The register file's read enable stays at +6.2 ps against the 10 ps margin, as in earlier global
+routes. The stage report, on the constraint's own uncertainty:
+
+==================  ==========  ==========  ==========
+global route        C11 (R6)    I2          C12
+==================  ==========  ==========  ==========
+setup at SS         +3.4 ps     +4.8 ps     +4.8 ps
+TNS                 0           0           0
+hold                +4.7 ps     +2.9 ps     +9.8 ps
+cells               48,674      48,332      48,613
+overflow            0           0           0
+==================  ==========  ==========  ==========
+
+The worst hold path after the repair is a scan link in ``u_context_flags`` at FF (+9.8 ps).
+R7 is C12's detailed route on 14 threads.
+
+R7, C12's detailed route on 14 threads (``make final-biotite_ide``, scripts of 43442a8), came to
+zero markers in its 14th iteration, 1 h 31 min into the route, with a peak of 27.7 GB:
+
+::
+
+  iteration   0      1     2    3    4    5    6    7    8    9  10  11  12  13
+  markers 28,569  6,972 5,758  902  501  284  258  223  136  108  13  12  12   0
+
+Its final report read setup +15.2 ps at SS and hold -19.1 ps (``scan_in[10]`` to
+``u_band_broadcast.bc_data[172]`` at SS; at FF ``u_segment_queue`` to ``u_egress_control``,
+-16.9 ps). The keystream buffers' write data, R6's worst hold at FF, are no longer in the list.
+
+``signoff run signoff/biotite_ide.toml -D top_variant=base -j 7`` on R7 (1 h 23 min):
+
+=====================  =============================  ================================
+check                  R6                             R7
+=====================  =============================  ================================
+setup at SS            +15.3 ps                       +15.2 ps
+hold, worst corner     -22.4 ps at FF (57 endpoints)  -16.9 ps at FF (27 endpoints),
+                                                      -12.8 ps at SS, -9.2 ps at TT
+slew at SS             1 pin, 320.2 ps                1 pin, 330.8 ps (``wire1528/A``)
+capacitance            1 pin, 24.57 fF                none
+IR drop VDD / VSS      2.10% / 2.15%                  1.39% / 1.62% (limit 1.8%)
+port skew at FF        42.7 ps                        51.9 ps (limit 47.15 ps)
+DRC, LVS, equivalence  pass                           pass
+=====================  =============================  ================================
+
+The IR check passes: the worst VDD node is at ``u_counters.u_macro`` (133.78, 212.64 um, 0.6903
+V) and the worst VSS node at ``u_ghash`` (215.9, 228.7 um, 11.3 mV). The sign-off says that
+nothing fails under the pending row for IR drop, so the row is removed.
+
+Port skew is a new miss. Three of the 1,136 registers on port paths arrive more than 5% of the
+period from their mean at FF; the worst, ``u_keystream_return.present[52]``, arrives at 439.7
+ps against a mean of 387.7 ps. Its leaf ``clkbuf_leaf_181_clk_regs`` hangs, through four
+balancing buffers (``clk_balance_358``, ``_359``, ``_528``, ``clk_level_251``, 57 ps at FF),
+on ``wire6766``, whose input net from ``clkbuf_4_8_0_clk_regs`` is long: 74.7 ps of wire
+and 247 ps of slew at FF after the detailed route. Why the tree's balance left this leaf 52 ps
+late was not traced: with the placement's estimate of the wires on C12, the branch wire reads
+80 ps at FF, no shorter than routed, so the estimate of that one wire is not the whole cause.
+The timing ECO does not change the tree, so its variant keeps this miss; the fix belongs to the
+tree's stages.

@@ -101,6 +101,8 @@ I2   biotite_ide  I1, tree held in repair, GRT      4.8        0.0      2.9     
 E10  biotite_ide  ECO rounds, stopped in round 3    +15.3 est  0        10.0              18
 E11  biotite_ide  E10 round 2, 2 um reach, stopped  +15.3 est  0        10.0              78
 E12  biotite_ide  ECO round 1, pin bands            +15.3 est  0        10.0              214
+C12  biotite_ide  I2's grid, GRT, ksb hold margin   4.8        0.0      9.8     0                    48613
+R7   biotite_ide  C12 routed, final, sign-off       15.2       0.0      -16.9             0    8229  48613
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -170,4 +172,6 @@ router had destroyed the held nets' own wires, so it has no layout (biotite_ide_
 holds them detached and releases nets with their wires; it came down to 17 markers after two
 rounds and was stopped in its third with the session. E11 repeats E10's second round with a
 wider release and was stopped after six passes.
-
+C12 is the top's tree stage built again with I1's grid and routed globally with the tree held
+during repair and 35 ps more hold uncertainty on the keystream buffers' clock pins; R7 is its
+detailed route, final stage and GDS, with sign-off's slack and hold (biotite_ide_final.rst).

@@ -82,13 +82,16 @@ $(BUILD)/$(top)/fill.done: $(BUILD)/$(top)/route.done
 	touch $@
 
 # The layout merges the partitions' routed layouts, so it waits for them. The final steps take
-# a flow variant, so that the timing ECO below finishes its layout in the same way.
+# a flow variant, so that the timing ECO below finishes its layout in the same way. The final
+# constraints are those of the filled database (the engine's own step copies the routed
+# stage's, which a timing ECO's variant does not have; E13 stopped there).
 define top_finish
 	$(top_route) FLOW_VARIANT=$(1) do-script SCRIPT=$(CURDIR)/flow/biotite_ide/unique_names.tcl
 	$(top_route) FLOW_VARIANT=$(1) VT_SWAP_MARGIN=15 do-script SCRIPT=$(CURDIR)/flow/lib/vt_swap.tcl
 	$(top_route) FLOW_VARIANT=$(1) do-script SCRIPT=$(CURDIR)/flow/biotite_ide/vt_slew.tcl
+	cp $(BUILD)/$(top)/results/asap7/$(top)/$(1)/6_1_fill.sdc $(BUILD)/$(top)/results/asap7/$(top)/$(1)/6_final.sdc
 	$(top_route) FLOW_VARIANT=$(1) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/biotite_ide/final.tcl \
-	  do-6_final.sdc do-6_report do-gds
+	  do-6_report do-gds
 	$(top_back_end) FLOW_VARIANT=$(1) do-script SCRIPT=$(CURDIR)/flow/lib/report.tcl STAGE=final
 endef
 
