@@ -401,3 +401,100 @@ The release after the second round now reaches 2.0 um (ECO_RELEASE_REACH_LATE), 
 third round, with 0.25 um, released 203 nets around 17 markers and cleared one marker in eight
 passes, while E11's 2.0 um was ahead of E10 in every pass that it ran. The first release keeps
 0.25 um.
+
+E13: the first finished ECO layout
+----------------------------------
+
+E13 is ``make eco-biotite_ide`` on R7 (scripts of f30826b, eight threads, beside R7's sign-off).
+The repair changed 302 cells in 167 s: hold went from -19.1 to +10.0 ps on R7's extraction and
+the placement's estimate of the changed nets, setup from +15.2 to +15.1 ps, and the one slew
+pin was cleared. With 628 neighbouring cells, 2,208 nets were routed again.
+
+::
+
+  round 1 (2,208 nets, 47,745 held), passes 0 to 16, 51 min:
+    5,217 1,038 779 259 119 73 53 40 35 35 29 29 19 19 19 19 19
+  round 2 (263 nets released around the 19 markers, reach 0.25 um), passes 0 to 5, 20 min:
+    33 33 33 3 3 0
+
+Round 1 left 19 markers where R6's E10 had left 165: the keystream buffers' hold buffers are
+now placed at the global route (R7), and the ECO adds few cells in front of ``u_ksb_b``'s pins.
+Round 2 reached zero in its sixth pass, and no held net's wires changed (``kept_wires_changed
+0``).
+
+The final steps then stopped: the engine's step that names the final constraints copies the
+routed stage's, which the ECO's variant does not have. From 56487c7 the top's final steps take
+the filled database's constraints for every variant, and E13's last three steps were run by
+hand with those commands. The threshold swap took setup to +15.8 ps (six swaps), and the final
+report read hold +0.4 ps: the route took 9.6 ps of the repair's 10 ps hold margin.
+
+``signoff run signoff/biotite_ide.toml -j 6 --record`` on E13 (the variant ``eco``, 1 h 23 min,
+beside the first run of the revision north and E14's first try):
+
+==========================  ============================  ==================================
+check                        R7                            E13
+==========================  ============================  ==================================
+setup at SS                  +15.2 ps                      +18.1 ps
+hold at SS / TT / FF         -12.8 / -9.2 / -16.9 ps       +19.5 / +10.6 / +0.6 ps
+slew, capacitance            1 slew pin (330.8 ps)         none
+IR drop VDD / VSS            1.39% / 1.62%                 1.39% / 1.62%
+port skew at FF              51.9 ps                       51.1 ps (limit 47.15 ps)
+routing check                pass                          107 markers
+layout deck (DRC)            pass                          21 markers
+LVS, equivalence, gatesim    pass                          pass
+==========================  ============================  ==================================
+
+Hold, slew, capacitance and IR drop pass on E13, so their pending rows are removed. Two new
+misses are the ECO's own. Sign-off's routing check, which runs the router's checker on the
+whole layout with every net's wires read back, found 107 markers (end-of-line keep-outs on M3
+to M5, corner spacing on M2 and M4, end-of-line spacing, two metal spacing), in the ingress
+FIFO's and the egress datapath's areas where the repair placed most of its buffers; the layout
+deck found 21 at the same places. Of the 342 net pairs that the checker's tiles name, 280 are
+between a net that the ECO routed in round 1 and a net that it held, 31 between two ECO nets
+and 23 between two held nets. The router had counted zero after round 2: it does not count
+these rules against a held net's special wire. The known weakness (a held wire too close to a
+new pin is not in the router's count) is thus the cause of a real miss.
+
+The fix counts each round's markers again on the whole layout with every held net given its
+own wire back (flow/lib/eco_check.py writes that copy without the timing engine; in a session
+with the design's libraries loaded the same release took 17 minutes), with the router's checker
+(``drt::check_drc``) on strips of the die 70 um wide and a gcell grid of 1,871 units: on the
+routing grid the whole die took more than 27 GB and was stopped, and on strips it took 10.4 GB
+and 2.5 minutes. The next round releases the nets around those markers as before. On E13's
+second round the check read 243 markers where the router had read 0 (the strips' edges list a
+few twice, and the finishing step has not yet run), so the count fails on a layout that sign-off
+fails.
+
+E14: the port registers' clock
+------------------------------
+
+Sign-off's clock check holds the registers on port paths within 5% of the period (47.15 ps)
+of the mean register arrival at each corner. R7 and E13 miss it at FF by 4.8 and 4.0 ps, on
+``u_keystream_return.present[52]``, ``[54]`` and ``[61]``:
+
+::
+
+  clkbuf_4_8_0_clk_regs/Y   233.1 ps (late arrival at FF)
+  wire6766/A                317.2      branch wire of 84 ps, 253 ps slew
+  clk_balance_358/A         374.1      (fanout 6)
+  clk_balance_359/A         402.4      delay buffers from the tree stage
+  clk_balance_528/A         418.4
+  clk_level_251/A           433.3      delay buffer from the global route's levelling
+  clkbuf_leaf_181/A         448.8
+  present[52]/CLK           465.9      early 413.5, mean of both 439.7; register mean 387.7
+
+The two egress registers ``u_egress_control.credit_pin`` and ``u_egress_datapath.egr_valid``
+sit 47.0 and 44.1 ps after the mean on two more such chains. flow/biotite_ide/port_skew.tcl
+reads the routed base at FF alone, finds the registers on port paths as the check names them
+(1,136 on R7, as sign-off counts), and lists the delay buffers above each late leaf to bypass,
+nearest the leaf first, until the leaf is 8 ps inside the window. On R7 it read the mean and
+the worst offset as sign-off did (387.7 ps, 51.9 ps) and listed four buffers of 14.5 to 14.8 ps
+(``clk_level_251``, ``clk_level_250``, ``clk_balance_692``, ``clk_balance_597``), which
+leaves the worst leaf at an estimated 37.4 ps. The repair's script bypasses them before its
+repair, so that the hold repair sees the new arrivals, and the nets whose pins changed are routed
+again with the others.
+
+E14's first try also raised the hold margin from 10 to 15 ps, for the 9.6 ps that E13's route
+took. Its repair then changed 1,961 cells (1,950 of them BUFx2 hold buffers) in place of 302
+and sent 13,012 nets to the route in place of 2,208; its first round was killed for memory when
+a trial of the whole-die check ran beside it. The margin is back at 10 ps.

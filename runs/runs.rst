@@ -103,6 +103,7 @@ E11  biotite_ide  E10 round 2, 2 um reach, stopped  +15.3 est  0        10.0    
 E12  biotite_ide  ECO round 1, pin bands            +15.3 est  0        10.0              214
 C12  biotite_ide  I2's grid, GRT, ksb hold margin   4.8        0.0      9.8     0                    48613
 R7   biotite_ide  C12 routed, final, sign-off       15.2       0.0      -16.9             0    8229  48613
+E13  biotite_ide  R7 ECO, sign-off: 107 markers     18.1       0.0      0.6               0    8251  48914
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -175,3 +176,6 @@ wider release and was stopped after six passes.
 C12 is the top's tree stage built again with I1's grid and routed globally with the tree held
 during repair and 35 ps more hold uncertainty on the keystream buffers' clock pins; R7 is its
 detailed route, final stage and GDS, with sign-off's slack and hold (biotite_ide_final.rst).
+E13 is the timing ECO of R7 to its finished layout, with sign-off's slack and hold; its router
+count is the ECO route's last, and sign-off's routing check read 107 markers
+(biotite_ide_eco.rst).

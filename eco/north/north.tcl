@@ -247,12 +247,25 @@ if {[llength $ingress_buffers] > 0} {
 # not mark its net. The moved cells are legalized and every net is routed globally again, and
 # repair then runs inside an incremental route. The nets that keep their wires get the base's
 # guides back below, so that their guides still cover their wires.
+# The base's ECO layout keeps guides only on the nets of its last route round, so its guides are
+# read from the list that its repair wrote for every net (eco.guides, flow/lib/eco.tcl). N1 took
+# them from the database and had guides on 587 nets: most of its 2,500 nets were never routed.
 set source_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  foreach guide [$net getGuides] {
-    dict lappend source_guides [$net getName] \
-      [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+if {[file exists $source_dir/eco.guides]} {
+  set listing [open $source_dir/eco.guides]
+  while {[gets $listing line] >= 0} {
+    lassign $line name layer via x0 y0 x1 y1 congested
+    dict lappend source_guides $name [list [$tech findLayer $layer] \
+      [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}] [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+  }
+  close $listing
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    foreach guide [$net getGuides] {
+      dict lappend source_guides [$net getName] \
+        [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
   }
 }
 legalize_moved $block $cells_before
@@ -353,12 +366,15 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/north_
 
 # GUIDES
 # As in the timing ECO (flow/lib/eco.tcl), every net keeps guides. A net that keeps its wires
-# takes the base's guides again in place of the new global route's.
+# takes the base's guides again in place of the new global route's, and so does a net that the
+# global route left without guides: a net whose wires were destroyed above without a change of
+# its pins is not one that the incremental global route routes again.
 set guides [open $::env(RESULTS_DIR)/eco.guides w]
 set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL" && [dict exists $source_guides [$net getName]]} {
+  if {([$net getWire] ne "NULL" || [llength [$net getGuides]] == 0)
+      && [dict exists $source_guides [$net getName]]} {
     $net clearGuides
     foreach guide [dict get $source_guides [$net getName]] {
       lassign $guide layer via box congested

@@ -102,15 +102,26 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
 
 # TIMING ECO
 # The routed top is repaired for hold, slew and capacitance at all three corners and routed
-# again incrementally in rounds (flow/lib/eco.tcl, flow/lib/eco_rounds.sh), then finished as above. The
-# clock tree is left as it is. Setup is not repaired unless it fails, since the threshold swap
-# of the final steps takes it to 15 ps. The route runs on eight threads, so that it repeats.
+# again incrementally in rounds (flow/lib/eco.tcl, flow/lib/eco_rounds.sh), then finished as
+# above. Setup is not repaired unless it fails, since the threshold swap of the final steps
+# takes it to 15 ps. The route runs on eight threads, so that it repeats. The hold margin is
+# 10 ps: on E13 the route took 9.6 ps of it (+0.6 ps at sign-off, on the ingress FIFO's pin
+# registers into its entries), but a 15 ps margin changed 1,961 cells in place of 302 and sent
+# 13,012 nets to the route in place of 2,208 (E14's first try).
+# The tree changes only here: first, the delay buffers above the leaves of late port registers
+# are listed at FF (flow/biotite_ide/port_skew.tcl) and bypassed by the repair's script. The
+# window is the specification's 5% of the 943 ps period, less 8 ps for the route and repair.
 top_eco = $(top_route) FLOW_VARIANT=eco CORNERS="slow typ fast" ECO_SOURCE=base \
-  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
-$(eval $(call stamp,$(top),eco,flow/lib/eco.tcl flow/lib/clock_hold.tcl $(eco_scripts) flow/lib/supplies.tcl,$(top_eco) $(eco_route_settings)))
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
+  ECO_CLOCK_BYPASS=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock.list
+top_port_skew = $(top_route) FLOW_VARIANT=eco CORNERS=fast ECO_SOURCE=base \
+  ECO_PORT_SKEW_PS=47.15 ECO_PORT_SKEW_MARGIN_PS=8
+$(eval $(call stamp,$(top),eco,flow/lib/eco.tcl flow/lib/clock_hold.tcl $(eco_scripts) flow/lib/supplies.tcl \
+  flow/biotite_ide/port_skew.tcl,$(top_eco) $(top_port_skew) $(eco_route_settings)))
 
 $(BUILD)/$(top)/eco.done: $(BUILD)/$(top)/final.done $(BUILD)/$(top)/eco.inputs
 	mkdir -p $(BUILD)/$(top)/results/asap7/$(top)/eco
+	$(top_port_skew) do-script SCRIPT=$(CURDIR)/flow/biotite_ide/port_skew.tcl
 	$(top_eco) do-script SCRIPT=$(CURDIR)/flow/lib/eco.tcl
 	$(call eco_hold,$(BUILD)/$(top)/results/asap7/$(top)/eco)
 	$(call eco_route,$(BUILD)/$(top)/results/asap7/$(top)/eco,$(top_route) FLOW_VARIANT=eco NUM_CORES=8)

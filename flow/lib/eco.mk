@@ -30,7 +30,8 @@ eco_route_settings := ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUND_ITERATIONS=$(ECO_ROUND_
 eco_route = $(eco_route_settings) $(CURDIR)/flow/lib/eco_rounds.sh $(1) $(2) \
   DETAILED_ROUTE_END_ITERATION=$(ECO_ROUND_ITERATIONS)
 eco_scripts := flow/lib/eco.mk flow/lib/eco_hold_wires.py flow/lib/eco_route.tcl \
-  flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh
+  flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh \
+  flow/lib/eco_check.py flow/lib/eco_check.tcl
 
 # The arguments name the block, the macro that runs the flow for it, and the script that its
 # final report sources first.

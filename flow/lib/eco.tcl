@@ -64,6 +64,43 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# CLOCK BYPASS
+# The top's ECO bypasses the delay buffers that flow/biotite_ide/port_skew.tcl lists, to bring
+# its late port registers back within the clock check's window: each buffer's one load moves to
+# the buffer's input net, and the buffer and its output net are removed. The input net's pins
+# change, so it is routed again below; until then it keeps its extracted parasitics, and the
+# buffer's delay is gone from the timing that the repair reads.
+if {[info exists ::env(ECO_CLOCK_BYPASS)]} {
+  set bypass_file [open $::env(ECO_CLOCK_BYPASS)]
+  set bypass_names [split [string trim [read $bypass_file]] "\n"]
+  close $bypass_file
+  foreach name $bypass_names {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: clock buffer $name to bypass not found"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {$in_net eq "NULL" || [llength $loads] != 1 || [llength [$out_net getBTerms]] != 0} {
+      error "eco.tcl: clock buffer $name does not drive a single pin"
+    }
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $in_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    puts $report "bypassed_clock_buffer $name [[$load getInst] getName]"
+  }
+  report_timing_state $report bypassed
+}
+
 est::set_parasitics_src placement
 source $::env(PROJECT_DIR)/flow/lib/clock_hold.tcl
 hold_clock_cells 1
