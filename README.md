@@ -20,41 +20,31 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 
 The design is **not signed off**. Every level is routed and written to GDS. Both partitions
 pass their whole sign-off runs in both modes (SIGNOFF PASS: `ghash_unit` G9, `cipher_lane` L13,
-and again on this machine on their rebuilt layouts G11 and L15). The top's best layout is R6
-(C11 routed), whose whole sign-off in both modes fails with 24 checks passing
-(runs/biotite_ide_final.rst): setup passes (+15.3 ps at SS), and it misses hold (-22.4 ps at
-FF into `u_ksb_b`, -14.6 ps at SS and -11.7 ps at TT on scan links), one slew pin and one
-capacitance pin, and static IR drop.
+and again on this machine on their rebuilt layouts G11 and L15). The top's delivered layout is
+the timing ECO's variant `eco`; its latest finished run is E13, the ECO of R7, whose whole
+sign-off in both modes fails with 23 checks passing (runs/biotite_ide_eco.rst):
 
-- The causes are traced (runs/biotite_ide_eco.rst). The global route's parasitics made the
-  partitions' clock feed and the lane-to-SRAM wires 25 and 15 ps slower than the routed
-  extraction at FF, so its repair left those paths without hold buffers; two branches of the
-  register tree came out 74 and 19 ps faster than their estimates, which leaves scan links
-  across them short at SS and TT; the capacitance pin was over its limit before any threshold
-  swap (RVT and SLVT share its 23.04 fF).
-- The timing ECO stage on the routed top (`make eco-biotite_ide`) is built. Its repair reads
-  sign-off's figures before it starts and reaches hold +10 ps at every corner with 362 hold
-  buffers and no slew or capacitance miss. Its detailed route holds every net that keeps its
-  wires as a special net (with its own wire detached, since the router destroys the wires of
-  special nets) and runs in rounds of 17 passes: each later round releases the nets in and
-  around the last round's markers with their wires and guides (runs/biotite_ide_eco.rst).
-  Round 1 ends at 165 markers, 127 of them in a 10 by 20 um box at the west pin edge of
-  `u_ksb_b`. Round 2 (E10) ended at 17 markers, all within a few microns of those pins, and
-  round 3 stood at 18 after eight passes when it was stopped with the session. So the top has
-  no ECO layout yet, and `eco`, the variant that sign-off and the hand-off read, is not
-  finished in the build.
-- Sign-off of the top feeds the grid at the bump points, as the plan says. R6 then reads
-  2.71% on VDD and 2.61% on VSS against the top's 1.8%. A stronger grid (the register file's own
-  M5 straps, M7 straps of both nets at half the core's pitch over every hard block, M8 2.0 um
-  wide) reads 1.385% and 1.619% in a reproduction of sign-off's solver, and is now in the flow
-  (3431851) with the clock tree's cells held during every repair: the repair had swapped seven
-  tree cells to SLVT through the SRAMs' clock pins (I1: -31.0 ps at the global route; I2 with
-  the tree held: +4.8 ps, TNS 0, hold +2.9 ps, no overflow). The top has not been routed or
-  signed off with it (runs/biotite_ide_ir.rst).
-- The ECO revision `north` is planned, reviewed (eleven cases in doc/design_review.rst) and
-  scripted (eco/north/north.tcl, signoff/biotite_ide_north.toml). Its first session ran on R6
-  to the route: 546 pins on the north edge, setup +11.8 ps and hold +10.0 ps at the revision's
-  budgets. It has not been routed or signed off.
+- Setup (+18.1 ps at SS), hold (+19.5, +10.6 and +0.6 ps at SS, TT and FF), slew,
+  capacitance, static IR drop (1.39% VDD, 1.62% VSS against the top's 1.8%), LVS, equivalence
+  and the gate-level simulation pass. R7 is the base rebuilt with the stronger grid and with
+  hold margin on the keystream buffers' inputs at the global route; its own sign-off missed
+  hold by 16.9 ps at FF, which the ECO fixed with 302 changed cells.
+- The routing check finds 107 markers and the layout deck 21 on E13, where the ECO's router
+  counted none: it does not count end-of-line and corner rules against the nets that it holds
+  as special nets. Each route round's markers are now counted by the router's checker on the
+  whole layout with the held nets' wires restored (flow/lib/eco_check.tcl), which reads 243 on
+  E13's second round.
+- Port skew at FF is 51.1 ps against 5% of the period (47.15 ps) on three registers of
+  `u_keystream_return`, whose leaf hangs on four delay buffers that the tree's levelling added
+  on estimated wires while the branch above them came out late. The ECO now bypasses the
+  delay buffers above the leaves of late port registers (flow/biotite_ide/port_skew.tcl: four
+  buffers on R7, estimated worst 37.4 ps).
+- E14, the ECO of R7 with both fixes, was running when this was written.
+- The revision `north` ran once to its route on E13 (N1, runs/biotite_ide_north.rst): its
+  repair met the revision's budgets (setup +14.5 ps, hold +10.0 ps), but most of its nets had
+  no guides, since E13's final database keeps guides only on its last round's nets, and its
+  finishing step stopped on unrouted nets. The script now reads the base ECO's guide list; it
+  has not been run again.
 
 Figures are from the runs named in the last column (records in runs/). The RTL is frozen at
 commit af95aaa (runs/rtl_freeze.rst); the one later change, 827b5cb, arms the top's assertions
@@ -72,7 +62,7 @@ between 6f28b57 and 5662b3e that were not committed (their changes are described
 runs/biotite_ide_eco.rst); E8 on those of 5662b3e; I1 on those of 6f28b57 with the grid now in
 3431851 applied in a build folder of its own, and I2 the same with the tree held as in 3431851;
 E9 on the scripts of 63db29c (its repair and hold are E8's); E10 on those of 175f02f, and E11
-on those with a release reach of 2.0 um; the CI trials on 008d15d, 4751fd4 and 3431851. Slack
+on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda; the CI trials on 008d15d, 4751fd4, 3431851 and 450bc32. Slack
 is at the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -87,9 +77,9 @@ estimates.
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 18.8% of resources | C10 (runs/biotite_ide_route.rst) |
 | `biotite_ide` timing at the global route | on the way to SIGNOFF PASS | setup +3.4 ps, hold +4.7 ps, 48,674 cells, after levelling and repair there, with a copy of each shared gate for the region that feeds it (C10: -46.5 ps, +7.2 ps, 47,971 cells) | C11 (runs/biotite_ide_final.rst) |
-| `biotite_ide` timing at sign-off | SIGNOFF PASS | R6: setup +15.3 ps at SS (45 cells moved to SLVT on the routed database); hold -22.4 ps at FF (57 endpoints into `u_ksb_b`), -14.6 ps at SS and -11.7 ps at TT (5 and 6 scan links); R5: setup -21.4 ps, hold -21.9 ps | R6, R5 |
-| `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner | repair on R6's extraction: hold +10.0 ps at SS, TT and FF, no slew or capacitance pin, setup +15.3 ps, 373 cells changed; route in rounds with the unchanged nets held: 165 markers after round 1, 17 after round 2, 18 after eight passes of round 3 (E10, stopped with the session); no ECO layout yet | E10 (runs/biotite_ide_eco.rst) |
-| revision `north` | SIGNOFF PASS, at most 10% of instances changed | first session on R6: 546 pins on the north edge from 292.4 to 414.8 um, setup +11.8 ps and hold +10.0 ps at the 515 ps and 470 ps budgets, 1,040 cells changed of 209,278 instances (362 of them hold buffers for R6's own misses, which the base's ECO would have fixed); not routed | N0 (doc/plan.rst, section on the revision north) |
+| `biotite_ide` timing at sign-off | SIGNOFF PASS | E13: setup +18.1 ps at SS, hold +19.5 ps at SS, +10.6 ps at TT, +0.6 ps at FF, no slew or capacitance pin; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF; R6: setup +15.3 ps, hold -22.4 ps at FF | E13, R7, R6 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
+| `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E13: 302 cells changed, hold -19.1 to +10.0 ps at the repair; route in rounds 19 markers after round 1 and 0 after round 2 by the router's count; sign-off's routing check 107 markers and the layout deck 21 (missed); E14 with the count on the whole layout running | E13 (runs/biotite_ide_eco.rst) |
+| revision `north` | SIGNOFF PASS, at most 10% of instances changed | N1 on E13: 546 pins on the north edge from 292.4 to 414.8 um, setup +14.5 ps and hold +10.0 ps at the 515 ps and 470 ps budgets at its repair, 778 cells changed of 209,592 instances; its route left most nets unrouted for want of guides (fixed in the script, not run again); no layout | N1 (runs/biotite_ide_north.rst), N0 |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | built from R6 and read back; the check fails on each of five damaged views | `make handoff-biotite_ide` on R6 |
 | `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree | on R6's final layout at SS: all 10,939 clock sinks 491.3 to 695.3 ps (no limit stated), of which the nine hard blocks' clock pins 491.3 to 664.3 ps (the partitions' pins early by their views' latency) and the registers on ports 621.1 to 675.4 ps; at FF all sinks 311.7 to 475.1 ps | R6 (`make final-checks`; R5 alike) |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
@@ -102,12 +92,12 @@ estimates.
 | routing layers | partitions M6, top M7 | set in the flow and held by the floorplan check | flow settings |
 | scan | full scan, chains of at most about 600 flops | top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlists with the partitions' (S7 on R5, S8 on R6), and before on T13's and T18's placements and the partitions' final netlists | S8, S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
 | four-state reset | no control output unknown after reset | passes | F3 and the run on af95aaa |
-| static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top, fed at its bump points as the plan says: 2.71% on VDD at the register file `u_counters` and 2.61% on VSS at `u_ghash` (missed); fed over every M9 strap, as sign-off read it before, 2.10% and 2.15%; the grid of I1, in the flow since 3431851 but not yet routed, 1.385% and 1.619% in a reproduction of sign-off's solver | G9, L12, R6, I1, I2 (runs/biotite_ide_ir.rst) |
+| static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
 | top's own cells | at most 1.5 times the planned 32,000 | 32,855 synthesised, 30,708 at sign-off without buffers and ties (passes) | `signoff --only lock,size` on the top's synthesis |
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
-| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass (again on this machine, G11 and L15); the top has its GDS and whole sign-offs in both modes that fail: R6 on hold (-22.4 ps at FF, -14.6 ps at SS, -11.7 ps at TT), one slew and one capacitance pin, IR drop and size, with 24 checks passing; R5 also on setup (-21.4 ps) and 45 slew pins | G9, L13, G11, L15, R6, R5 (runs/biotite_ide_final.rst) |
+| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass (again on this machine, G11 and L15); the top's E13 fails on the routing check (107 markers), the layout deck (21) and port skew at FF (51.1 ps against 47.15 ps), with 23 checks passing | G9, L13, G11, L15, E13 (runs/biotite_ide_eco.rst) |
 | the project's final-layout checks | pass at every level | pass on R6, R5 and the partitions' final layouts (SLVT, utilization, outline, channels, pin sides, clock insertion and skew at three corners); the IR split passes on the partitions (lane 0.529%, GHASH 0.491% at most) and fails on the top (2.105% and 2.153% against 1.8%); `make final-check-bad` fails every check on its damaged input, as it must | R6, R5, L15, G11 |
-| CI time | about 20 minutes | 20 to 22 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's eight-thread route) | CI trials |
+| CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs); the landing's CI run on f30826b took 1,292 s | CI trials |
 | flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | R6: func setup +15.3 ps (SS), hold -14.6 ps (SS), -11.7 ps (TT), -27.2 ps (FF), the same worst endpoints as sign-off (hold at FF 4.8 ps worse); shift setup +148.9 ps; every run fails on hold, as it must on R6; `make flat-timing-bad` fails on all four of its faults | R6 (`make -k flat-timing`) |
 
 
@@ -132,6 +122,9 @@ Closed:
   hierarchy at SS, TT and FF in both modes (`make flat-timing`, four bad inputs), the
   final-layout checks, scan shift of every chain on the final netlists.
 - The threshold swap scripts refuse a swap that puts a pin over its slew or capacitance limit.
+- The top's hold, slew, capacitance and static IR drop at sign-off: E13 passes them at every
+  corner in both modes (hold +0.6 ps at FF at the least; IR 1.39% and 1.62% against 1.8%),
+  with the grid of 3431851 and the ECO's repair.
 - The hand-off views of a revision (`make handoff-biotite_ide`: the top's GDS, LEF, Liberty at
   SS, TT and FF each from a session of its own, netlist, SPEF and SDCs, with the partitions'
   views) and their read-back check, which fails on five damaged views (`make handoff-check-bad`).
@@ -148,20 +141,14 @@ Closed:
 
 Open (each is listed in signoff/pending with its figure):
 
-- The top's hold and electrical misses on R6, until the timing ECO's layout is signed off.
-  Its route in rounds came down to 17 markers after two rounds and stood at 18 in the third
-  (E10), all within a few microns of the west pin edge of `u_ksb_b`, where the router's last
-  passes took five to seven minutes each and cleared about one marker in two passes. Next: a wider release
-  around a dense cluster (E11's 2.0 um reach was ahead of E10 after six passes but was
-  stopped), new cells kept out of the channel in front of an SRAM's pins, then the final steps,
-  sign-off, flat timing and scan shift of the ECO layout.
-- Static IR drop at the top. The grid of I1 is in the flow (3431851), with the clock tree held
-  during repair (I2 meets setup at the global route), but the top has not been routed with it:
-  the next `make signoff` builds it from its floorplan, and the timing ECO then runs on that
-  base. The margin to the 1.8% share rests partly on where the solver injects each block's
-  current (runs/biotite_ide_ir.rst).
-- The revision north: its route, its whole sign-off, its count and scan shift, its hand-off and
-  its figures in doc/integration.rst (which gives the base's from R6), and so release 1.0.
+- The top's routing check and layout deck on the ECO layout (E13: 107 and 21 markers, the
+  ECO's router blind to rules against held nets) and port skew at FF (51.1 ps against
+  47.15 ps). Both fixes are in the ECO stage (each round counted by the router's checker on the
+  whole layout; delay buffers above late port registers' leaves bypassed) and E14 runs them;
+  until a layout with them is signed off, both stay in signoff/pending.
+- The revision north: its route (N1 stopped on unrouted nets; the script's fix for its guides
+  is not yet run), its whole sign-off, its count and scan shift, its hand-off and its figures
+  in doc/integration.rst (which gives the base's from R6), and so release 1.0.
 - `make signoff` in one working session. The lane's detailed route is 71% of its 3 h 18 min;
   per-layer global-route capacities cut the router's CPU time by 28% (L16), but are not yet in
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
@@ -178,9 +165,12 @@ path, which an integrator without this machine's sign-off command cannot read; t
 Liberty models are of the functional mode only; write_timing_model gives the top's clock
 insertion without the partitions' trees, which the hand-off writer corrects from the latency
 report; flat timing reads hold inside the partitions 4 to 5 ps worse than sign-off's views; the ECO's
-router counts no marker between two fixed objects, so a held wire that comes too close to a new
-cell's pin is not in its count (E7's 140 M1 markers vanished from it that way), and only
-sign-off's DRC would show it; the revision north keeps its unchanged nets' guides from the base,
+router counts no marker against the wires of the nets that it holds (E13: none by its count, 107
+at sign-off); each round is now counted again on the whole layout by the router's checker, whose
+70 um strips may list a marker on their edge twice, and no make target feeds that count a bad
+layout (it read 243 on E13's second round by hand); the port-skew step estimates a bypassed
+leaf's arrival from the removed buffer's own delay and fixes only late port registers (early
+ones are reported); the revision north keeps its unchanged nets' guides from the base,
 which its script restores after a full global route, and this has not been routed yet; the
 ECO release script's checks (a marker report that does not parse, or whose count differs from
 the router's) were seen to fail on two damaged reports by hand, but have no make target with a
