@@ -498,3 +498,37 @@ E14's first try also raised the hold margin from 10 to 15 ps, for the 9.6 ps tha
 took. Its repair then changed 1,961 cells (1,950 of them BUFx2 hold buffers) in place of 302
 and sent 13,012 nets to the route in place of 2,208; its first round was killed for memory when
 a trial of the whole-die check ran beside it. The margin is back at 10 ps.
+
+E14 ran as the scripts of 3ba6eda make it (eight threads), in a flow variant of its own
+(``eco14``), beside the revision north's trial N2 and the trial F1 below. The port-skew step
+listed the same four buffers on R7 as in the analysis above, and the repair's script bypassed
+them; the repair then changed 306 cells (hold -19.1 to +10.0 ps, setup +15.1 ps, the slew pin
+cleared) and sent 2,238 nets to the route. Each round's markers, by the router and by the
+check on the whole layout:
+
+=====  ===========  ======================  =============  ============  =======
+round  nets routed  router, passes 0 to 16  router's last  whole layout  minutes
+=====  ===========  ======================  =============  ============  =======
+1      2,238        5,270 to 18             18             288           41
+2      1,785        149 to 0                0              157           22
+3      6,579        95 to 0                 0              150           25
+4      6,646        49 to 0                 0              144           25
+=====  ===========  ======================  =============  ============  =======
+
+The rounds that hold nets no longer converge once the router's own count is zero: rounds 3
+and 4 released 6,579 and 6,646 nets within 2 um of the markers and took the check from 157 to
+144. In round 4's check, 119 of the 144 markers name one net only (end-of-line keep-outs on M2,
+M3 and M5, minimum width, spacing), all of them nets that the rounds routed; the checker does
+not name the other side of an end-of-line keep-out, which in the router's view was a held net's
+special wire. The markers cluster where E13's did, in the ingress FIFO's rows at y = 148.05 um
+and in the egress datapath. The finishing step wrote a layout with these 144 markers
+(``route_violations 144``, ``kept_wires_changed 0``); the threshold swap then took setup to
++19.8 ps with ten swaps, and the final report read hold +0.4 ps.
+
+F1 tries the remedy: E14's database after round 2, with every held net given back its own wire
+and nothing held, routed as one more round on six threads. It stopped once on DRT-1231 at a
+scan-enable pin (``u_scheduler.segment_counter[43]``), whose net the round destroys and routes
+again by design, and its pass 0 then read 995 markers. The ECO route now ends with such a
+round when the rounds that hold nets leave markers (flow/lib/eco_open.py,
+flow/lib/eco_rounds.sh); the finishing step counts the nets that it routed again. This last
+round has not yet been run as part of the stage.

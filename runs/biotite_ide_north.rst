@@ -39,5 +39,10 @@ the last round carry guides (R6, N0's source, had them on all 49,713 routed nets
 nets whose wires the script destroys without changing their pins (the neighbours of changed
 cells) are not routed again by the incremental global route. From this record on, the script
 reads the source's guides from the list that the base ECO's repair wrote for every net
-(eco.guides) and gives them to every net that keeps its wires or has none; this has not been
-run yet. Where the six shorts come from was not traced. N1 has no layout.
+(eco.guides) and gives them to every net that keeps its wires or has none; N2 ran it on
+E13 in a variant of its own (six threads, beside E14). Its repair now left guides on 49,994
+nets and sent the same 2,500 nets to the route, and round 1 read 39,942 markers after pass 0,
+then 6,144, 4,619, 3,639, 3,354, 3,044, 2,852, 2,640, 2,532, 2,447 and 2,169 after pass 10,
+when it was stopped to free memory for F1 (runs/biotite_ide_eco.rst). With its nets now routed,
+the revision's route is far harder than the base ECO's (5,270 after pass 0): where its markers
+lie was not read. Where N1's six shorts came from was not traced. Neither run has a layout.

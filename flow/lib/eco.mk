@@ -31,7 +31,7 @@ eco_route = $(eco_route_settings) $(CURDIR)/flow/lib/eco_rounds.sh $(1) $(2) \
   DETAILED_ROUTE_END_ITERATION=$(ECO_ROUND_ITERATIONS)
 eco_scripts := flow/lib/eco.mk flow/lib/eco_hold_wires.py flow/lib/eco_route.tcl \
   flow/lib/eco_route_procs.tcl flow/lib/eco_release.py flow/lib/eco_finish.tcl flow/lib/eco_rounds.sh \
-  flow/lib/eco_check.py flow/lib/eco_check.tcl
+  flow/lib/eco_check.py flow/lib/eco_check.tcl flow/lib/eco_open.py
 
 # The arguments name the block, the macro that runs the flow for it, and the script that its
 # final report sources first.

@@ -47,6 +47,21 @@ foreach listing [glob -nocomplain $::env(RESULTS_DIR)/eco_r*.released $::env(RES
 foreach name $access_reroutes {
   dict set let_go $name 1
 }
+# A last round that held nothing (flow/lib/eco_open.py) may have routed any net again: those whose
+# wire is no longer the one handed back to them are counted, and left out with the others.
+set open_rerouted 0
+if {[file exists $::env(RESULTS_DIR)/eco_open.wires]} {
+  set listing [open $::env(RESULTS_DIR)/eco_open.wires]
+  while {[gets $listing line] >= 0} {
+    lassign [split $line " "] name wire_id length
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire getId] != $wire_id || [$wire length] != $length} {
+      dict set let_go $name 1
+      incr open_rerouted
+    }
+  }
+  close $listing
+}
 set kept 0
 set moved 0
 set listing [open $::env(RESULTS_DIR)/eco.kept]
@@ -69,6 +84,7 @@ puts $report "rounds $round"
 puts $report "route_violations $violations"
 puts $report "held_nets $released"
 puts $report "kept_wires $kept"
+puts $report "open_round_rerouted $open_rerouted"
 puts $report "released_or_rerouted [dict size $let_go]"
 puts $report "kept_wires_changed $moved"
 puts $report "finish_runtime_s [expr {[clock seconds] - $start}]"

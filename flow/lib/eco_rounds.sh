@@ -8,17 +8,21 @@ rounds=${ECO_ROUNDS:-4}
 logs=${results/\/results\//\/logs\/}
 here=$(cd "$(dirname "$0")" && pwd)
 
+# A round's markers are counted again on the whole layout (flow/lib/eco_check.py and .tcl).
+check_round() {
+  ECO_ROUND=$1 RESULTS_DIR=$results \
+    openroad -python -no_init -exit "$here/eco_check.py" > "$logs/eco_check_r$1.log" 2>&1 \
+    || { tail -20 "$logs/eco_check_r$1.log"; exit 1; }
+  ECO_ROUND=$1 RESULTS_DIR=$results REPORTS_DIR=${results/\/results\//\/reports\/} \
+    openroad -no_init -no_splash -threads "${ECO_CHECK_THREADS:-8}" -exit "$here/eco_check.tcl" \
+    >> "$logs/eco_check_r$1.log" 2>&1 || { tail -20 "$logs/eco_check_r$1.log"; exit 1; }
+  tail -1 "$logs/eco_check_r$1.log"
+}
+
 for round in $(seq 1 "$rounds"); do
   echo "eco route round $round: start $(date -u +%FT%TZ)"
   "$@" ECO_ROUND="$round" do-script SCRIPT="$here/eco_route.tcl"
-  # The round's markers are counted again on the whole layout (flow/lib/eco_check.py).
-  ECO_ROUND=$round RESULTS_DIR=$results \
-    openroad -python -no_init -exit "$here/eco_check.py" > "$logs/eco_check_r$round.log" 2>&1 \
-    || { tail -20 "$logs/eco_check_r$round.log"; exit 1; }
-  ECO_ROUND=$round RESULTS_DIR=$results REPORTS_DIR=${results/\/results\//\/reports\/} \
-    openroad -no_init -no_splash -threads "${ECO_CHECK_THREADS:-8}" -exit "$here/eco_check.tcl" \
-    >> "$logs/eco_check_r$round.log" 2>&1 || { tail -20 "$logs/eco_check_r$round.log"; exit 1; }
-  tail -1 "$logs/eco_check_r$round.log"
+  check_round "$round"
   violations=$(cat "$results/eco_r$round.violations")
   echo "eco route round $round: end $(date -u +%FT%TZ), $violations markers"
   if [ "$violations" = 0 ] || [ "$round" = "$rounds" ]; then
@@ -29,5 +33,20 @@ for round in $(seq 1 "$rounds"); do
     || { tail -20 "$logs/eco_release_r$round.log"; exit 1; }
   tail -1 "$logs/eco_release_r$round.log"
 done
+
+# Markers left after the rounds that hold nets go to one round that holds none
+# (flow/lib/eco_open.py).
+if [ "$violations" != 0 ]; then
+  ECO_ROUND=$round RESULTS_DIR=$results \
+    openroad -python -no_init -exit "$here/eco_open.py" > "$logs/eco_open.log" 2>&1 \
+    || { tail -20 "$logs/eco_open.log"; exit 1; }
+  tail -1 "$logs/eco_open.log"
+  round=$((round + 1))
+  echo "eco route round $round, holding nothing: start $(date -u +%FT%TZ)"
+  "$@" ECO_ROUND="$round" do-script SCRIPT="$here/eco_route.tcl"
+  check_round "$round"
+  violations=$(cat "$results/eco_r$round.violations")
+  echo "eco route round $round: end $(date -u +%FT%TZ), $violations markers"
+fi
 
 "$@" ECO_ROUND="$round" do-script SCRIPT="$here/eco_finish.tcl"
