@@ -7,10 +7,10 @@ It comes in two revisions: the base, with today's port budgets, and ``north``, w
 channel on the north edge and the link layer's tighter budgets. These notes give what the chip
 top needs to place, connect, time and test it.
 
-The block is not signed off yet. The base's best layout is R6, whose sign-off misses hold at
-every corner, one slew and one capacitance pin, and static IR drop; the revision ``north`` is
-scripted but not routed. The figures below are R6's unless a line says otherwise, and the
-README lists what is open.
+The block is not signed off yet. The base's latest layout is E14, the timing ECO of R7: its
+sign-off passes setup, hold, slew, capacitance, IR drop, the clock checks and the layout deck
+at every corner in both modes, and its routing check finds one violation. The revision ``north`` has been run to its route but has no layout. The figures below
+are E14's unless a line says otherwise, and the README lists what is open.
 
 What make delivers
 ------------------
@@ -34,8 +34,9 @@ folder              files                                 notes
 ``ghash_unit/``     netlist, SPEF                         in both revisions
 ==================  ====================================  ======================================
 
-The hand-off was built and checked from R6. The Makefile now builds the base's from the
-timing ECO's layout, which does not exist yet, and ``north``'s has not been built.
+The hand-off was built and checked from R6. The Makefile builds the base's from the timing
+ECO's layout (the flow variant ``eco``), which has not been built again since E14's run, and
+``north``'s has not been built.
 
 The SDCs source the sign-off command's own ``sdc.tcl`` (``at_mean_arrival``) by its path on
 this machine, to take the port budgets from the mean clock arrival at the registers. A chip top
@@ -74,28 +75,31 @@ budgets count from the mean clock arrival at the block's registers, so the chip 
 deliver the clock to ``clk`` with that latency in mind.
 
 ======================================  ===========  ===========  ===========
-figure (R6)                             SS           TT           FF
+figure (E14)                            SS           TT           FF
 ======================================  ===========  ===========  ===========
-mean clock arrival at the registers     609.7 ps                  395.2 ps
-clock sinks, earliest to latest         491.3 to                  311.7 to
-                                        695.3 ps                  475.1 ps
-registers on port paths                 621.1 to
-                                        675.4 ps
+mean clock arrival at the registers     598.9 ps     465.5 ps     388.5 ps
+registers, earliest to latest           559.0 to     435.5 to     360.2 to
+                                        643.8 ps     514.8 ps     440.6 ps
+registers on port paths (1,136)         559.0 to     435.5 to     362.1 to
+                                        627.3 ps     493.8 ps     425.7 ps
 ======================================  ===========  ===========  ===========
 
-The TT column and the FF port-register spread were not read. The partitions' clock pins
+The figures are read from sign-off's timing tables of E14 (each register's arrival is the mean
+of its early and late arrival). The registers on port paths stay within 5% of the period of
+the mean at every corner (sign-off's port skew figure is 39.9 ps, at SS).
+The partitions' clock pins
 arrive early by their own trees' latency, which their Liberty views carry.
 
 ==================================  =========  ===========  ===============  ==========================
-ports                               direction  base (max)   ``north`` (max)  base worst slack at SS
+ports                               direction  base (max)   ``north`` (max)  E14 worst slack at SS
 ==================================  =========  ===========  ===============  ==========================
-``ing_valid``, ``ing_data``         in         425 ps       515 ps           +94.6 ps
-``ing_credit``                      out        375 ps       375 ps
-``egr_valid``, ``egr_data``         out        375 ps       470 ps           +180.1 ps
-``egr_credit``                      in         380 ps       380 ps           +145.8 ps
-``desc_valid``, ``desc_ld``,        in         380 ps       380 ps
+``ing_valid``, ``ing_data``         in         425 ps       515 ps           +94.8 ps
+``ing_credit``                      out        375 ps       375 ps           +353.5 ps
+``egr_valid``, ``egr_data``         out        375 ps       470 ps           +190.9 ps
+``egr_credit``                      in         380 ps       380 ps           +147.2 ps
+``desc_valid``, ``desc_ld``,        in         380 ps       380 ps           +168.5 ps
 ``desc_flits``
-``desc_ready``                      out        375 ps       375 ps
+``desc_ready``                      out        375 ps       375 ps           +327.2 ps
 ``scan_en``, ``scan_in``            in         380 ps       380 ps
 ``scan_out``                        out        375 ps       375 ps
 ==================================  =========  ===========  ===============  ==========================
@@ -114,11 +118,12 @@ array of 16 um pads for each rail, the two arrays offset by half a pitch; the 21
 VSS source points are in signoff/biotite_ide.sources.toml.
 
 The 2.5% static drop limit of each rail is shared as 1.8% at the top and 0.7% in each
-partition. Fed at the bumps, R6 reads 2.71% on VDD at the register file ``u_counters`` and 2.61%
-on VSS over ``u_ghash``, so the top's share is missed (runs/biotite_ide_ir.rst); the partitions
-read 0.53% (lane) and 0.49% (GHASH). The analysis takes 6 mW for each 64x256 SRAM and 3 mW for
+partition. Fed at the bumps, E14 reads 1.39% on VDD (worst at the register file
+``u_counters``) and 1.62% on VSS (over ``u_ghash``), within the top's share; R6, on the grid
+before 3431851, read 2.71% and 2.61% (runs/biotite_ide_ir.rst). The partitions read 0.53%
+(lane) and 0.49% (GHASH). The analysis takes 6 mW for each 64x256 SRAM and 3 mW for
 the 64x64 register file on top of their Liberty power, and the workload's activity; power at TT
-is 240.9 mW.
+is 240.9 mW (R6).
 
 Reset
 -----
@@ -143,7 +148,10 @@ Estimates and open items
 
 - The SRAM and register-file models are typical only, so every SRAM path at SS and FF is an
   estimate.
-- The base's layout to deliver is the timing ECO's, which has no converged route yet; R6 misses
-  hold at FF (-22.4 ps), SS (-14.6 ps) and TT (-11.7 ps), one slew pin and one capacitance pin.
-- The top misses its IR drop share when fed at the bumps.
+- The base's layout to deliver is the timing ECO's. E14, its latest, has one violation in
+  sign-off's routing check (corner spacing on M4 at ``u_ghash``'s pin edge), ran in a flow
+  variant of its own, and has no hand-off built from it yet.
+- The project's flat timing misses two scan-input paths in the functional mode on E14 (setup
+  -5.2 ps at SS into ``u_lane1``, hold -0.3 ps at FF into ``u_band_broadcast``), which sign-off
+  passes.
 - The revision ``north`` has no layout, sign-off or hand-off yet.

@@ -500,7 +500,7 @@ and sent 13,012 nets to the route in place of 2,208; its first round was killed 
 a trial of the whole-die check ran beside it. The margin is back at 10 ps.
 
 E14 ran as the scripts of 3ba6eda make it (eight threads), in a flow variant of its own
-(``eco14``), beside the revision north's trial N2 and the trial F1 below. The port-skew step
+(``eco14``), beside the revision north's trial N2 and the trial O1 below. The port-skew step
 listed the same four buffers on R7 as in the analysis above, and the repair's script bypassed
 them; the repair then changed 306 cells (hold -19.1 to +10.0 ps, setup +15.1 ps, the slew pin
 cleared) and sent 2,238 nets to the route. Each round's markers, by the router and by the
@@ -525,10 +525,64 @@ and in the egress datapath. The finishing step wrote a layout with these 144 mar
 (``route_violations 144``, ``kept_wires_changed 0``); the threshold swap then took setup to
 +19.8 ps with ten swaps, and the final report read hold +0.4 ps.
 
-F1 tries the remedy: E14's database after round 2, with every held net given back its own wire
+O1 tries the remedy: E14's database after round 2, with every held net given back its own wire
 and nothing held, routed as one more round on six threads. It stopped once on DRT-1231 at a
 scan-enable pin (``u_scheduler.segment_counter[43]``), whose net the round destroys and routes
-again by design, and its pass 0 then read 995 markers. The ECO route now ends with such a
-round when the rounds that hold nets leave markers (flow/lib/eco_open.py,
-flow/lib/eco_rounds.sh); the finishing step counts the nets that it routed again. This last
-round has not yet been run as part of the stage.
+again by design, and its pass 0 then read 995 markers. The ECO route can end with such a
+round when the rounds that hold nets leave markers (flow/lib/eco_open.py, ECO_OPEN_ROUND=1 in
+flow/lib/eco_rounds.sh); the finishing step counts the nets that it routed again. It is off, for
+the reasons below, and has not been run as part of the stage.
+
+O1 was stopped after 55 minutes: its pass 1 stood at 80% with 981 markers for half an hour.
+With every net routed and none held, each pass walks the whole die, and pass 0 alone took
+about 25 minutes on six threads, so one such round costs about as much as the four rounds that
+hold nets.
+
+``signoff run signoff/biotite_ide.toml -D top_variant=eco14 -j 6 --record`` on E14:
+
+==========================  =============================  ===============================
+check                        E13                            E14
+==========================  =============================  ===============================
+setup at SS                  +18.1 ps                       +19.8 ps
+hold at SS / TT / FF         +19.5 / +10.6 / +0.6 ps        +19.9 / +10.5 / +0.6 ps
+slew, capacitance            none                           none
+IR drop VDD / VSS            1.39% / 1.62%                  1.39% / 1.62%
+port skew                    51.1 ps at FF (limit 47.15)    39.9 ps at SS (37.2 ps at FF)
+routing check                107 markers                    1 marker
+layout deck (DRC)            21 markers                     pass
+LVS, equivalence, gatesim    pass                           pass
+==========================  =============================  ===============================
+
+The verdict is SIGNOFF FAIL with 26 checks passing: ``drc`` and ``clocks`` fail only on their
+pending rows, under which nothing fails any more, and ``routing`` is open on its one violation.
+The layout deck passes. The bypass brought the port registers at FF from 362.1 to 439.7 ps to
+362.1 to 425.7 ps around a mean of 388.5 ps, 37.2 ps at the widest, as port_skew.tcl had
+estimated (37.4 ps); sign-off's port skew figure is now 39.9 ps, at SS on the early side, and
+hold stays met at every corner. Sign-off's routing check reads one violation on E14
+(corner spacing on M4 between ``gh_block[45]`` and ``net5507`` at 227.853, 176.820 um, at
+``u_ghash``'s pin edge), where it read 107 on E13; its tiles' own runs listed 5 to 62 markers
+each. The project's whole-layout count read 144 on the same routed database before the
+finishing step: it counts markers that sign-off's check does not report, so E14's rounds 3
+and 4 chased many of them. Which of its markers are real was not sorted out; until it is, the
+count drives the release but is not a verdict.
+
+``make -k -j 3 flat-timing TOP_VARIANT=eco14`` (the top's and the partitions' final netlists
+and SPEF timed flat, at SS, TT and FF in both modes, 25 min) fails two of its six runs:
+
+===========  ===================  ==============================================================
+run          setup / hold         worst
+===========  ===================  ==============================================================
+func SS      -5.2 / +20.6 ps      setup from ``scan_in[27]`` to ``u_lane1/beat_data[81]``'s SI
+func TT      +124.5 / +10.5 ps    pass
+func FF      +190.2 / -0.3 ps     hold from ``scan_in[10]`` to ``u_band_broadcast.bc_data[172]``'s SI
+shift SS     +146.6 / +20.6 ps    pass
+shift TT     +181.7 / +10.5 ps    pass
+shift FF     +203.2 / +0.6 ps     pass
+===========  ===================  ==============================================================
+
+Both misses are scan-input port paths in the functional mode, where ``scan_in`` has the
+specification's 380 ps input budget. Sign-off times the first at the lane's Liberty view of its
+``scan_in`` pin and passes it. The second lies in the top alone and was R7's worst hold at SS;
+sign-off passes E14 at FF with +0.6 ps elsewhere as its worst. Why the flat runs read them 5.2
+and 0.3 ps short was not traced in this session; both are listed misses of the project's flat
+timing.

@@ -43,6 +43,6 @@ reads the source's guides from the list that the base ECO's repair wrote for eve
 E13 in a variant of its own (six threads, beside E14). Its repair now left guides on 49,994
 nets and sent the same 2,500 nets to the route, and round 1 read 39,942 markers after pass 0,
 then 6,144, 4,619, 3,639, 3,354, 3,044, 2,852, 2,640, 2,532, 2,447 and 2,169 after pass 10,
-when it was stopped to free memory for F1 (runs/biotite_ide_eco.rst). With its nets now routed,
+when it was stopped to free memory for O1 (runs/biotite_ide_eco.rst). With its nets now routed,
 the revision's route is far harder than the base ECO's (5,270 after pass 0): where its markers
 lie was not read. Where N1's six shorts came from was not traced. Neither run has a layout.

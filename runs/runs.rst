@@ -104,6 +104,11 @@ E12  biotite_ide  ECO round 1, pin bands            +15.3 est  0        10.0    
 C12  biotite_ide  I2's grid, GRT, ksb hold margin   4.8        0.0      9.8     0                    48613
 R7   biotite_ide  C12 routed, final, sign-off       15.2       0.0      -16.9             0    8229  48613
 E13  biotite_ide  R7 ECO, sign-off: 107 markers     18.1       0.0      0.6               0    8251  48914
+N1   biotite_ide  north on E13, unrouted nets       14.5 est   0        10.0              6
+N2   biotite_ide  N1 with guides, 2,169, stopped    14.5 est   0        10.0
+E14  biotite_ide  R7 ECO, port skew, sign-off       19.8       0.0      0.6               0
+O1   biotite_ide  E14 round 2 none held, 981, stop
+S9   biotite_ide  scan shift of E14 final netlist
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -179,3 +184,10 @@ detailed route, final stage and GDS, with sign-off's slack and hold (biotite_ide
 E13 is the timing ECO of R7 to its finished layout, with sign-off's slack and hold; its router
 count is the ECO route's last, and sign-off's routing check read 107 markers
 (biotite_ide_eco.rst).
+N1 and N2 are the revision north's runs on E13, with the repair's slack and hold; N2's stage
+gives its router's count after pass 10 of round 1 (biotite_ide_north.rst). E14 is the timing ECO of R7
+with the port registers' delay buffers bypassed and each round counted on the whole layout,
+with sign-off's slack and hold; sign-off's routing check read one violation on it. O1 routes
+E14's second round again with no net held, and its stage gives its router's count in pass 1
+when it was stopped (biotite_ide_eco.rst). S9 is the scan shift of E14's final netlist
+(scan_and_fourstate.rst).

@@ -131,3 +131,8 @@ SCAN_STAGE=6_final`` shifts all 54 chains with the partitions' final netlists, 1
 S8 is R6, the top's second final netlist, with its copies of shared gates: the same target
 shifts all 54 chains with the partitions' final netlists (16,032 of 48,683 instances kept,
 1,126 cycles of 10 ns), every chain's bits equal (SCAN SIM PASS).
+
+S9 is E14, the timing ECO of R7 with four clock delay buffers bypassed: ``make
+scan-sim-biotite_ide SCAN_STAGE=6_final TOP_VARIANT=eco14`` shifts all 54 chains (10,928 scan
+flops, 1,126 cycles of 10 ns) with the partitions' final netlists, every chain's bits equal
+(SCAN SIM PASS, 2 min).

@@ -6,10 +6,10 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_hold_wires import read_held, write_held  # noqa: E402
 
-# The last round holds nothing. The router does not see the end-of-line and corner rules
-# against a held net's special wire, so markers against held wires survive every round that
-# holds them: E14's rounds 2 to 4 each ended at zero by the router's count and at 157, 150 and
-# then about as many on the whole layout (flow/lib/eco_check.tcl). Here every held net gets its
+# A last round that holds nothing (ECO_OPEN_ROUND=1 in flow/lib/eco_rounds.sh). The router does
+# not count the end-of-line and corner rules against a held net's special wire: E14's rounds 2
+# to 4 each ended at zero by the router's count and at 157, 150 and 144 on the whole layout
+# (flow/lib/eco_check.tcl). Here every held net gets its
 # own wire back, as a routed net with its guides, and the router may rip up any net that stands
 # in a marker. The wires handed back are listed in eco_open.wires, so that the finishing step can
 # tell the nets that this round routed again from those that kept their wires.

@@ -34,9 +34,11 @@ for round in $(seq 1 "$rounds"); do
   tail -1 "$logs/eco_release_r$round.log"
 done
 
-# Markers left after the rounds that hold nets go to one round that holds none
-# (flow/lib/eco_open.py).
-if [ "$violations" != 0 ]; then
+# With ECO_OPEN_ROUND=1, markers left after the rounds that hold nets go to one round that holds
+# none (flow/lib/eco_open.py). It is off: its trial O1 took 25 minutes a pass on six threads and
+# stood still in its second pass, and the whole-layout count reads markers that sign-off's
+# routing check does not report (E14: 144 against 1), so it would run on every ECO.
+if [ "${ECO_OPEN_ROUND:-0}" = 1 ] && [ "$violations" != 0 ]; then
   ECO_ROUND=$round RESULTS_DIR=$results \
     openroad -python -no_init -exit "$here/eco_open.py" > "$logs/eco_open.log" 2>&1 \
     || { tail -20 "$logs/eco_open.log"; exit 1; }
