@@ -34,9 +34,9 @@ folder              files                                 notes
 ``ghash_unit/``     netlist, SPEF                         in both revisions
 ==================  ====================================  ======================================
 
-The hand-off was built and checked from R6. The Makefile builds the base's from the timing
-ECO's layout (the flow variant ``eco``), which has not been built again since E14's run, and
-``north``'s has not been built.
+The base's hand-off was built from E14 and read back (HANDOFF CHECK PASS, 3.4 minutes); the
+Makefile builds it from the timing ECO's layout, the flow variant ``eco``. ``north``'s has not
+been built.
 
 The SDCs source the sign-off command's own ``sdc.tcl`` (``at_mean_arrival``) by its path on
 this machine, to take the port budgets from the mean clock arrival at the registers. A chip top
@@ -149,8 +149,7 @@ Estimates and open items
 - The SRAM and register-file models are typical only, so every SRAM path at SS and FF is an
   estimate.
 - The base's layout to deliver is the timing ECO's. E14, its latest, has one violation in
-  sign-off's routing check (corner spacing on M4 at ``u_ghash``'s pin edge), ran in a flow
-  variant of its own, and has no hand-off built from it yet.
+  sign-off's routing check (corner spacing on M4 at ``u_ghash``'s pin edge).
 - The project's flat timing misses two scan-input paths in the functional mode on E14 (setup
   -5.2 ps at SS into ``u_lane1``, hold -0.3 ps at FF into ``u_band_broadcast``), which sign-off
   passes.

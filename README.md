@@ -39,8 +39,9 @@ the timing ECO's; its latest run is E14, the ECO of R7 (runs/biotite_ide_eco.rst
   nets, so E13 reached zero by its count and 107 by sign-off's. Each round's markers are now
   counted by the router's checker on the whole layout (flow/lib/eco_check.tcl). That count
   over-reads sign-off's (E14: 144 against 1), so it drives the release but is not a verdict.
-- E14 ran in a flow variant of its own; the build's variant `eco`, which the hand-off reads,
-  still holds E13.
+- E14 ran in a flow variant of its own, with the commands that make runs for the variant `eco`,
+  and was moved into that variant in this machine's build afterwards; the base's hand-off views
+  were then built from it and read back.
 - The revision `north` ran on E13 (N1, N2; runs/biotite_ide_north.rst): its repair met the
   revision's budgets (setup +14.5 ps, hold +10.0 ps), N1's route left nets unrouted for want of
   guides, and N2, with the guides fixed, read 2,169 markers after ten passes of its first
@@ -80,7 +81,7 @@ estimates.
 | `biotite_ide` timing at sign-off | SIGNOFF PASS | E14: setup +19.8 ps at SS, hold +19.9 ps at SS, +10.5 ps at TT, +0.6 ps at FF, no slew or capacitance pin (passes); E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E14, E13, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
 | `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E14: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 288, 157, 150 and 144 markers by the whole-layout count; sign-off's routing check 1 violation (E13: 107) | E14, E13 (runs/biotite_ide_eco.rst) |
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N1 on E13: 546 pins on the north edge from 292.4 to 414.8 um, setup +14.5 ps and hold +10.0 ps at the 515 ps and 470 ps budgets at its repair, 778 cells changed of 209,592 instances; its route left most nets unrouted for want of guides (fixed in the script, not run again); no layout | N1 (runs/biotite_ide_north.rst), N0 |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | built from R6 and read back; the check fails on each of five damaged views | `make handoff-biotite_ide` on R6 |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E14 and read back (HANDOFF CHECK PASS), before from R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E14 |
 | `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E14 (sign-off's clock check; `make final-checks`) |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
@@ -130,8 +131,8 @@ Closed:
 - The hand-off views of a revision (`make handoff-biotite_ide`: the top's GDS, LEF, Liberty at
   SS, TT and FF each from a session of its own, netlist, SPEF and SDCs, with the partitions'
   views) and their read-back check, which fails on five damaged views (`make handoff-check-bad`).
-  They were built from R6 into build/handoff/base; the Makefile now builds them from the ECO's
-  layout, which does not exist yet.
+  They were built from R6 and then from the ECO's layout E14 into build/handoff/base, and read
+  back.
 - The flow's stage report reads setup as sign-off does (scan_en low in the functional mode),
   which accounts for the lane's 6.5 ps gap (runs/cipher_lane_runtime.rst).
 - The top's planned size is 32,000 cells, and its 32,855 synthesised cells pass.
@@ -146,8 +147,7 @@ Open (each is listed in signoff/pending with its figure):
 - The top's routing check: one violation on E14 (corner spacing on M4 at `u_ghash`'s pin
   edge). The ECO's router does not count markers against the nets that it holds, and the
   project's whole-layout count over-reads sign-off's (144 against 1), so its rounds cannot
-  single that one out. E14 also ran in a variant of its own: the build's `eco` variant, the
-  hand-off and the revision north still have to be made from the committed stage.
+  single that one out. The revision north still has to be made from E14.
 - The project's flat timing on E14: func SS setup -5.2 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.3 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off and not traced.
