@@ -63,7 +63,7 @@ between 6f28b57 and 5662b3e that were not committed (their changes are described
 runs/biotite_ide_eco.rst); E8 on those of 5662b3e; I1 on those of 6f28b57 with the grid now in
 3431851 applied in a build folder of its own, and I2 the same with the tree held as in 3431851;
 E9 on the scripts of 63db29c (its repair and hold are E8's); E10 on those of 175f02f, and E11
-on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; the CI trials on 008d15d, 4751fd4, 3431851 and 450bc32. Slack
+on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32 and 01ca611. Slack
 is at the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -98,7 +98,7 @@ estimates.
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
 | GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass (again on this machine, G11 and L15); the top's E14 passes 26 checks, among them timing, IR drop, the clock checks, LVS and the layout deck, and has one violation in the routing check (E13: 107 markers, 21 in the deck, port skew 51.1 ps) | G9, L13, G11, L15, E14, E13 (runs/biotite_ide_eco.rst) |
 | the project's final-layout checks | pass at every level | pass on E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E14, L15, G11 |
-| CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs); the landing's CI run on f30826b took 1,292 s | CI trials |
+| CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs; 1,706 s on 01ca611 beside the hand-off); the landing's CI run on f30826b took 1,292 s | CI trials |
 | flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | E14: four of six runs pass; func SS setup -5.2 ps (`scan_in[27]` into `u_lane1`'s first scan flop) and func FF hold -0.3 ps (`scan_in[10]` into `u_band_broadcast`), both missed; shift SS, TT, FF and func TT pass; `make flat-timing-bad` fails on all four of its faults | E14 (`make -k flat-timing TOP_VARIANT=eco14`) |
 
 
