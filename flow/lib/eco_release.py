@@ -18,6 +18,13 @@ from eco_hold_wires import hold, read_held, shapes, special_shapes, write_held  
 # ECO_RELEASE_REACH_LATE: E10's third round released 203 nets around the 17 markers left at
 # u_ksb_b's pins and cleared one marker in eight passes, while E11, which released 3,279 nets
 # with a 2.0 um reach after the first round, led E10 by 78 markers to 146 after five passes.
+#
+# A marker that names a trunk net is an exception. The router reads a held net's shapes as fixed
+# shapes and checks neither corner spacing nor end-of-line spacing against them: north's N5 ended
+# with 12 such markers against five held trunk nets, which its router counted as 0 for three
+# rounds while the nets beside them kept their wires. For such a marker the trunk net is released
+# as well (it keeps its wire and its rule, so the router now sees it as a routed net), and the
+# other net named in the marker loses its wire and is routed again from its guides.
 
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
@@ -73,13 +80,27 @@ for index, marker in enumerate(markers):
         for by in range(y0 // bucket, y1 // bucket + 1):
             cells.setdefault((bx, by), []).append(index)
 
+def trunk(net):
+    return (net is not None and net.getSigType() not in ("POWER", "GROUND")
+            and net.getNonDefaultRule() is not None)
+
+
 released = {}
+rip = set()
+trunks = set()
 for marker in markers:
-    for name in marker[6]:
-        net = block.findNet(name)
+    nets = {name: block.findNet(name) for name in marker[6]}
+    against_trunk = any(trunk(net) for net in nets.values())
+    for name, net in nets.items():
         if movable(net):
             released[name] = net
+            if against_trunk:
+                rip.add(name)
+        elif trunk(net):
+            trunks.add(name)
 named = len(released)
+for name in trunks:
+    released[name] = block.findNet(name)
 
 for net in block.getNets():
     if not movable(net) or net.getName() in released:
@@ -130,6 +151,12 @@ for name, net in released.items():
             raise SystemExit(f"the detached wire {wire_id} of {name} is missing or changed")
         wire.attach(net)
         was_held += 1
+ripped = 0
+for name in sorted(rip):
+    net = released[name]
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+        ripped += 1
 
 newly_held = 0
 for net in block.getNets():
@@ -143,7 +170,8 @@ with open(f"{results}/eco_r{round_done}.released", "w") as listing:
     listing.write("".join(f"{name}\n" for name in sorted(released)))
 with open(f"{reports}/eco.txt", "a") as report:
     report.write(f"round {round_done} markers {len(markers)} released_nets {len(released)} "
-                 f"named {named} held_before {was_held} newly_held {newly_held}\n")
+                 f"named {named} held_before {was_held} newly_held {newly_held} "
+                 f"trunks_released {len(trunks)} rerouted_beside_trunks {ripped}\n")
 print(f"markers {len(markers)} released {len(released)} (named {named}, held before {was_held}), "
-      f"newly held {newly_held}")
+      f"newly held {newly_held}, trunks released {len(trunks)}, rerouted beside trunks {ripped}")
 odb.write_db(db, f"{results}/eco_r{round_done + 1}_held.odb")
