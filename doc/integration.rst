@@ -7,10 +7,10 @@ It comes in two revisions: the base, with today's port budgets, and ``north``, w
 channel on the north edge and the link layer's tighter budgets. These notes give what the chip
 top needs to place, connect, time and test it.
 
-The block is not signed off yet. The base's latest layout is E14, the timing ECO of R7: its
-sign-off passes setup, hold, slew, capacitance, IR drop, the clock checks and the layout deck
-at every corner in both modes, and its routing check finds one violation. The revision ``north`` has been run to its route but has no layout. The figures below
-are E14's unless a line says otherwise, and the README lists what is open.
+The base is signed off: its layout E15, the timing ECO of R7, passes the whole sign-off in
+both modes (SIGNOFF PASS, 29 checks), as do the two partitions. The revision ``north`` has no
+signed-off layout yet. The figures below are E15's unless a line says otherwise, and the README
+lists what is open.
 
 What make delivers
 ------------------
@@ -34,7 +34,7 @@ folder              files                                 notes
 ``ghash_unit/``     netlist, SPEF                         in both revisions
 ==================  ====================================  ======================================
 
-The base's hand-off was built from E14 and read back (HANDOFF CHECK PASS, 3.4 minutes); the
+The base's hand-off was built from E15 and read back (HANDOFF CHECK PASS, 3 minutes); the
 Makefile builds it from the timing ECO's layout, the flow variant ``eco``. ``north``'s has not
 been built.
 
@@ -75,7 +75,7 @@ budgets count from the mean clock arrival at the block's registers, so the chip 
 deliver the clock to ``clk`` with that latency in mind.
 
 ======================================  ===========  ===========  ===========
-figure (E14)                            SS           TT           FF
+figure (E15)                            SS           TT           FF
 ======================================  ===========  ===========  ===========
 mean clock arrival at the registers     598.9 ps     465.5 ps     388.5 ps
 registers, earliest to latest           559.0 to     435.5 to     360.2 to
@@ -84,22 +84,23 @@ registers on port paths (1,136)         559.0 to     435.5 to     362.1 to
                                         627.3 ps     493.8 ps     425.7 ps
 ======================================  ===========  ===========  ===========
 
-The figures are read from sign-off's timing tables of E14 (each register's arrival is the mean
-of its early and late arrival). The registers on port paths stay within 5% of the period of
-the mean at every corner (sign-off's port skew figure is 39.9 ps, at SS).
+The mean arrivals are sign-off's figures for E15; the ranges were read from sign-off's timing
+tables of E14 (each register's arrival is the mean of its early and late arrival), whose tree
+and repair E15 shares, with the same means. The registers on port paths stay within 5% of the
+period of the mean at every corner (sign-off's port skew figure is 40.0 ps on E15, at SS).
 The partitions' clock pins
 arrive early by their own trees' latency, which their Liberty views carry.
 
 ==================================  =========  ===========  ===============  ==========================
-ports                               direction  base (max)   ``north`` (max)  E14 worst slack at SS
+ports                               direction  base (max)   ``north`` (max)  E15 worst slack at SS
 ==================================  =========  ===========  ===============  ==========================
-``ing_valid``, ``ing_data``         in         425 ps       515 ps           +94.8 ps
-``ing_credit``                      out        375 ps       375 ps           +353.5 ps
-``egr_valid``, ``egr_data``         out        375 ps       470 ps           +190.9 ps
-``egr_credit``                      in         380 ps       380 ps           +147.2 ps
-``desc_valid``, ``desc_ld``,        in         380 ps       380 ps           +168.5 ps
+``ing_valid``, ``ing_data``         in         425 ps       515 ps           +92.3 ps
+``ing_credit``                      out        375 ps       375 ps           +355.9 ps
+``egr_valid``, ``egr_data``         out        375 ps       470 ps           +193.3 ps
+``egr_credit``                      in         380 ps       380 ps           +144.8 ps
+``desc_valid``, ``desc_ld``,        in         380 ps       380 ps           +166.1 ps
 ``desc_flits``
-``desc_ready``                      out        375 ps       375 ps           +327.2 ps
+``desc_ready``                      out        375 ps       375 ps           +329.7 ps
 ``scan_en``, ``scan_in``            in         380 ps       380 ps
 ``scan_out``                        out        375 ps       375 ps
 ==================================  =========  ===========  ===============  ==========================
@@ -118,7 +119,7 @@ array of 16 um pads for each rail, the two arrays offset by half a pitch; the 21
 VSS source points are in signoff/biotite_ide.sources.toml.
 
 The 2.5% static drop limit of each rail is shared as 1.8% at the top and 0.7% in each
-partition. Fed at the bumps, E14 reads 1.39% on VDD (worst at the register file
+partition. Fed at the bumps, E15 reads 1.39% on VDD (worst at the register file
 ``u_counters``) and 1.62% on VSS (over ``u_ghash``), within the top's share; R6, on the grid
 before 3431851, read 2.71% and 2.61% (runs/biotite_ide_ir.rst). The partitions read 0.53%
 (lane) and 0.49% (GHASH). The analysis takes 6 mW for each 64x256 SRAM and 3 mW for
@@ -140,17 +141,16 @@ Scan
 Every flop but the reset synchronizer's is on a chain, 54 chains in all: 20 of the top (546 or
 547 flops), six in each lane (502) and ten in GHASH (536 or 537), numbered as in the interface
 note. Shift runs at the 10 ns clock with ``scan_en`` high; the scan flops have only an inverted
-output, so each chain inverts. A shift simulation through every chain passes on R6's final
-netlists (S8).
+output, so each chain inverts. A shift simulation through every chain passes on E15's final
+netlists (S10).
 
 Estimates and open items
 ------------------------
 
 - The SRAM and register-file models are typical only, so every SRAM path at SS and FF is an
   estimate.
-- The base's layout to deliver is the timing ECO's. E14, its latest, has one violation in
-  sign-off's routing check (corner spacing on M4 at ``u_ghash``'s pin edge).
-- The project's flat timing misses two scan-input paths in the functional mode on E14 (setup
-  -5.2 ps at SS into ``u_lane1``, hold -0.3 ps at FF into ``u_band_broadcast``), which sign-off
-  passes.
+- The project's flat timing misses two scan-input paths in the functional mode on E15 (setup
+  -6.6 ps at SS into ``u_lane1``, hold -0.6 ps at FF into ``u_band_broadcast``), which sign-off
+  passes. Both start at a ``scan_in`` port and end at a scan input, so they matter only if the
+  chip top drives ``scan_in`` in the functional mode.
 - The revision ``north`` has no layout, sign-off or hand-off yet.

@@ -644,10 +644,29 @@ biotite_ide:routing: remove the row". The row is removed. The layout deck (``drc
 the run ends ``SIGNOFF FAIL biotite_ide (not signed off): 28 passed; failed: routing``, the one
 failure being that row. runs/signoff.csv holds this run's figures (setup 19.9 ps, hold 0.6 ps).
 With the row removed, ``signoff run signoff/biotite_ide.toml -D top_variant=eco15 --only routing``
-passes (``PASS routing``). A whole run on the same layout without the row has not been made; it
-is the next step for SIGNOFF PASS. E15's shift simulation through all 54 chains passes (S10,
+passes (``PASS routing``). E15's shift simulation through all 54 chains passes (S10,
 ``make scan-sim SCAN_STAGE=6_final TOP_VARIANT=eco15``), and ``make final-checks
 TOP_VARIANT=eco15`` passes; its IR split lines read the top's figures from the default sign-off
-folder (build/signoff/biotite_ide), not from E15's run, whose own ``ir`` check passes. Flat timing was not run on E15.
+folder (build/signoff/biotite_ide), not from E15's run, whose own ``ir`` check passes.
+
+E15 signed off
+--------------
+
+E15 was then made the build's ``eco`` variant (the top's default), and the whole sign-off ran
+on it without the pending row: ``signoff run signoff/biotite_ide.toml -j 8 --record`` (scripts
+of 8e1e08e, 58 minutes). It ends ``SIGNOFF PASS biotite_ide: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record``. Its figures equal the first run's: setup +19.9 ps
+at SS (shift +153.5 ps), hold +17.5, +10.5 and +0.6 ps at SS, TT and FF in both modes, port
+skew 40.0 ps, IR drop 1.62%, 0 layout-deck and 0 routing violations, so runs/signoff.csv,
+which the run wrote again, did not change. The base's hand-off views were then built from E15
+(``make handoff-biotite_ide``, 3 minutes): HANDOFF CHECK PASS.
+
+Flat timing on E15 (``make -k -j 3 flat-timing THREADS=1``) gives the same two misses as on
+E14, on the same paths: func SS setup -6.6 ps (``scan_in[27]`` into ``u_lane1``'s
+``beat_data[81]`` SI pin; E14 -5.2 ps) and func FF hold -0.6 ps (``scan_in[10]`` into
+``u_band_broadcast``'s ``bc_data[172]`` SI pin; E14 -0.3 ps). Func TT passes (setup +124.6 ps,
+hold +10.5 ps). Both misses are functional-mode paths from a ``scan_in`` port to a scan input,
+which the SI pin's unconditioned setup and hold arcs time with ``scan_en`` held low; sign-off
+passes both, the first because it reads the lane through its timing view.
 
 E15's layout picture is runs/biotite_ide_e15.png, drawn from its GDS by flow/lib/layout_picture.py.

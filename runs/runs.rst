@@ -109,7 +109,7 @@ N2   biotite_ide  N1 with guides, 2,169, stopped    14.5 est   0        10.0
 E14  biotite_ide  R7 ECO, port skew, sign-off       19.8       0.0      0.6               0
 O1   biotite_ide  E14 round 2 none held, 981, stop
 S9   biotite_ide  scan shift of E14 final netlist
-E15  biotite_ide  R7 ECO, two-grid count, sign-off  19.9       0.0      0.6               0    8251  48914
+E15  biotite_ide  R7 ECO, two-grid, SIGNOFF PASS    19.9       0.0      0.6               0    8251  48914
 N3   biotite_ide  north on E14, stopped in pass 0
 N4   biotite_ide  N3 incremental only, stopped      19.3 est   0        10.0
 N5   biotite_ide  north on E14, full GRT, 12 left   -4.7 est   0        10.0              12
@@ -197,6 +197,6 @@ E14's second round again with no net held, and its stage gives its router's coun
 when it was stopped (biotite_ide_eco.rst). S9 is the scan shift of E14's final netlist
 (scan_and_fourstate.rst). E15 is the timing ECO of R7 with each round's markers
 counted only where the checker lists them at two gcell sizes, with sign-off's slack and hold and
-no routing violation (biotite_ide_eco.rst). N3 to N5 are the revision north's runs on E14, with
+no routing violation; its whole sign-off run passes (biotite_ide_eco.rst). N3 to N5 are the revision north's runs on E14, with
 the repair's slack and hold; N5's count is the markers listed at both sizes after its sixth
 round (biotite_ide_north.rst). S10 is the scan shift of E15's final netlist.

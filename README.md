@@ -18,34 +18,30 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 
 ## Status
 
-The design is **not signed off**. Every level is routed and written to GDS. Both partitions
-pass their whole sign-off runs in both modes (SIGNOFF PASS: `ghash_unit` G9, `cipher_lane` L13,
-and again on this machine on their rebuilt layouts G11 and L15). The top's layout to deliver is
-the timing ECO's; its latest run is E15, the ECO of R7 (runs/biotite_ide_eco.rst):
+The base of every level has a SIGNOFF PASS run in both modes: `ghash_unit` (G9, and G11 on
+this machine), `cipher_lane` (L13, and L15 on this machine) and the top `biotite_ide`, whose
+layout to deliver is E15, the timing ECO of R7 (runs/biotite_ide_eco.rst). The revision `north`
+has no signed-off layout yet, and no single `make signoff` run from a clean checkout has been
+made, so the block is not yet released.
 
-- E15's sign-off run in both modes passes 28 checks: setup (+19.9 ps at SS), hold (+17.5,
-  +10.5 and +0.6 ps at SS, TT and FF), the electrical, IR and clock (port skew) checks, the
-  layout deck, LVS, equivalence, the gate-level simulation and the function checks. Its routing
-  check finds no violation and fails only on the pending row for it, which is now removed; run alone without
-  the row, the routing check passes. The verdict of the whole run is therefore SIGNOFF FAIL, and
-  a whole run without that row is the next step for the top's base.
-- Routing: the ECO's route rounds now count a marker only when the router's checker lists it at
+- E15's whole sign-off run (`signoff run signoff/biotite_ide.toml -j 8 --record`, 58 min) ends
+  `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps at SS, hold +17.5, +10.5 and +0.6 ps at
+  SS, TT and FF in both modes, port skew 40.0 ps, IR drop 1.62%, no routing or layout-deck
+  violation, LVS, equivalence, gate-level simulation and the function checks.
+- Routing: the ECO's route rounds count a marker only when the router's checker lists it at
   two gcell sizes (flow/lib/eco_check_merge.py). On E14's last round that count held exactly
   the one violation that sign-off reported, where one grid alone listed 144. E15's rounds read
-  148, 14, 4 and 0 markers; E14's read 144 at the end by the old count and 1 by sign-off's.
+  148, 14, 4 and 0 markers.
 - E15 ran in its own flow variant (`eco15`), with E14's repair and first route round, whose
-  inputs had not changed, copied in (runs/biotite_ide_eco.rst says how); it was moved into the
-  build's `eco` variant by hand afterwards, and the base's hand-off views on this machine are
-  still E14's.
-- Port skew (E14 and E15): the ECO bypasses the delay buffers above the leaves of late port
-  registers (flow/biotite_ide/port_skew.tcl); E14's port skew read 39.9 ps at SS against
-  47.15 ps.
-- The revision `north` now routes (runs/biotite_ide_north.rst): N1 to N4 left the 1,093 nets
-  whose pins the script changes with the base's guides, which end at the east edge, and their
-  routes began at 38,000 to 46,000 markers; north.tcl now destroys their wires before a full
-  global route, which routes exactly them. N5, on E14, began at 7,336 and ended its six rounds at
-  12 markers, all against held trunk nets of the clock tree, with setup -4.7 ps at its repair
-  (on `scan_out` paths, estimated). It has no sign-off, and it must run again on E15.
+  inputs had not changed, copied in (runs/biotite_ide_eco.rst says how), and was moved into the
+  build's `eco` variant by hand. The base's hand-off views are built from it and read back
+  (HANDOFF CHECK PASS).
+- Flat timing on E15 passes four of its six runs; func SS setup -6.6 ps and func FF hold -0.6 ps
+  on two paths from `scan_in` ports to scan inputs, which sign-off passes, are listed misses.
+- The revision `north` (runs/biotite_ide_north.rst): N5, on E14, ended its six route rounds at
+  12 markers, all against held trunk nets of the clock tree, which the router does not check
+  against. The release step now frees such a trunk net and reroutes the other net of the
+  marker (a trial round on N5's last round: 12 to 5). N6 runs north on E15 with that step.
 
 Figures are from the runs named in the last column (records in runs/). The RTL is frozen at
 commit af95aaa (runs/rtl_freeze.rst); the one later change, 827b5cb, arms the top's assertions
@@ -63,7 +59,7 @@ between 6f28b57 and 5662b3e that were not committed (their changes are described
 runs/biotite_ide_eco.rst); E8 on those of 5662b3e; I1 on those of 6f28b57 with the grid now in
 3431851 applied in a build folder of its own, and I2 the same with the tree held as in 3431851;
 E9 on the scripts of 63db29c (its repair and hold are E8's); E10 on those of 175f02f, and E11
-on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; E15 on the scripts of 2f4b9b8 (its repair and first round E14's), its sign-off, S10 and final checks on 2f4b9b8; N3 on 6afed47, N4 on 2f4b9b8 with an uncommitted north.tcl (described in runs/biotite_ide_north.rst), N5 on c310fe2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32 and 01ca611. Slack
+on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; E15 on the scripts of 2f4b9b8 (its repair and first round E14's), its first sign-off, S10 and final checks on 2f4b9b8, its whole sign-off, flat timing and hand-off on 8e1e08e; N3 on 6afed47, N4 on 2f4b9b8 with an uncommitted north.tcl (described in runs/biotite_ide_north.rst), N5 on c310fe2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32 and 01ca611. Slack
 is at the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -78,11 +74,11 @@ estimates.
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 18.8% of resources | C10 (runs/biotite_ide_route.rst) |
 | `biotite_ide` timing at the global route | on the way to SIGNOFF PASS | setup +3.4 ps, hold +4.7 ps, 48,674 cells, after levelling and repair there, with a copy of each shared gate for the region that feeds it (C10: -46.5 ps, +7.2 ps, 47,971 cells) | C11 (runs/biotite_ide_final.rst) |
-| `biotite_ide` timing at sign-off | SIGNOFF PASS | E15: setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
+| `biotite_ide` timing at sign-off | SIGNOFF PASS | E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
 | `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E15: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 148, 14, 4 and 0 markers listed at two gcell sizes; sign-off's routing check finds no violation (E14: 1, E13: 107) | E15, E14, E13 (runs/biotite_ide_eco.rst) |
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N5 on E14: 546 pins on the north edge from 292.4 to 414.8 um, setup -4.7 ps (on `scan_out` paths, estimated) and hold +10.0 ps at its repair, 6,062 nets routed again; six route rounds end at 12 markers against clock trunk nets; no sign-off (N1 to N4 routed the moved nets from the base's guides) | N5, N1 (runs/biotite_ide_north.rst) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E14 and read back (HANDOFF CHECK PASS), before from R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E14 |
-| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E14 (sign-off's clock check; `make final-checks`) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E15 and read back (HANDOFF CHECK PASS), before from E14 and R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E15 |
+| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E15's sign-off: mean arrivals 598.9, 465.5 and 388.5 ps at SS, TT and FF, port skew 40.0 ps, as E14's; E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E15, E14 (sign-off's clock check; `make final-checks`) |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
 | round units per lane | 4 or 5, nearest 24,000 cells | 4 (56,676 cells; 5 give 68,298) | L3, L4 |
@@ -96,10 +92,10 @@ estimates.
 | static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
 | top's own cells | at most 1.5 times the planned 32,000 | 32,855 synthesised, 30,708 at sign-off without buffers and ties (passes) | `signoff --only lock,size` on the top's synthesis |
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
-| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | GHASH and the lane pass (again on this machine, G11 and L15); the top's E15 passes 28 checks, the layout deck included; its routing check finds no violation and failed only on its obsolete pending row, now removed (verdict SIGNOFF FAIL on that row; E14: one routing violation; E13: 107 markers) | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
+| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
 | the project's final-layout checks | pass at every level | pass on E15 (`make final-checks TOP_VARIANT=eco15`) and E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E15, E14, L15, G11 |
 | CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs; 1,706 s on 01ca611 beside the hand-off; 1,006 s, 15 steps, on 969ab23 beside E15's sign-off); the landing's CI run on f30826b took 1,292 s | CI trials |
-| flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | E14: four of six runs pass; func SS setup -5.2 ps (`scan_in[27]` into `u_lane1`'s first scan flop) and func FF hold -0.3 ps (`scan_in[10]` into `u_band_broadcast`), both missed; shift SS, TT, FF and func TT pass; `make flat-timing-bad` fails on all four of its faults | E14 (`make -k flat-timing TOP_VARIANT=eco14`) |
+| flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | E15: four of six runs pass; func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both missed (E14: -5.2 and -0.3 ps); shift SS, TT, FF and func TT pass; `make flat-timing-bad` fails on all four of its faults | E15 (`make -k -j 3 flat-timing THREADS=1`), E14 |
 
 
 ## Closed and open
@@ -133,8 +129,10 @@ Closed:
 - The hand-off views of a revision (`make handoff-biotite_ide`: the top's GDS, LEF, Liberty at
   SS, TT and FF each from a session of its own, netlist, SPEF and SDCs, with the partitions'
   views) and their read-back check, which fails on five damaged views (`make handoff-check-bad`).
-  They were built from R6 and then from the ECO's layout E14 into build/handoff/base, and read
+  They were built from R6, then from E14 and now from E15 into build/handoff/base, and read
   back.
+- The top's SIGNOFF PASS on its base: E15's whole sign-off run in both modes passes all 29
+  checks (58 min).
 - The flow's stage report reads setup as sign-off does (scan_en low in the functional mode),
   which accounts for the lane's 6.5 ps gap (runs/cipher_lane_runtime.rst).
 - The top's planned size is 32,000 cells, and its 32,855 synthesised cells pass.
@@ -144,22 +142,18 @@ Closed:
   for the top's synthesis as two make processes. Trials of .ci/run in a fresh worktree took 20
   and 22 minutes.
 
-Open (signoff/pending is empty: E15's sign-off found nothing under its last row):
+Open (signoff/pending is empty: E15's whole sign-off passes every check):
 
-- The top's SIGNOFF PASS: E15 passes 28 checks, the layout deck and the routing check's own
-  findings included, and failed only on the pending row that it asked to remove; a run without
-  that row has to give the verdict. E15 then becomes the build's `eco` variant, and the
-  base's hand-off views are rebuilt from it (they are E14's on this machine).
-- The project's flat timing on E14: func SS setup -5.2 ps (`scan_in[27]` into `u_lane1`'s
-  first scan flop) and func FF hold -0.3 ps (`scan_in[10]` into `u_band_broadcast`), both passed
-  by sign-off. The first was read: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
+- The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
+  first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
+  by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
   255 ps slew into a hold buffer inside the lane (304.7 ps), which the lane's Liberty view times
   at its own pin; ASAP7's scan flop has an unconditional setup check on SI, so the path is timed
-  in the functional mode too. Flat timing has not been run on E15.
-- The revision north: N5 (on E14) routes to 12 markers, all against held clock trunk nets,
-  which the release cannot free; the next step is to destroy the wire of the other net of such a
-  marker. Then north on E15, its whole sign-off, its count and scan shift, its hand-off and its
-  figures in doc/integration.rst (which gives the base's from E14), and so release 1.0.
+  in the functional mode too. The second was not traced. Fixing either needs another ECO of the
+  base.
+- The revision north: N5 (on E14) routed to 12 markers, all against held clock trunk nets;
+  the release now frees a named trunk net and reroutes the other net (1193f66). Then north on E15, its whole sign-off, its count and scan shift, its hand-off and its
+  figures in doc/integration.rst (which gives the base's from E15), and so release 1.0.
 - `make signoff` in one working session. The lane's detailed route is 71% of its 3 h 18 min;
   per-layer global-route capacities cut the router's CPU time by 28% (L16), but are not yet in
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
