@@ -104,3 +104,26 @@ the router, which counts nothing against a held net, sees nothing to mend. The n
 destroy the wire of the other net of a marker that names a held trunk net, so that it is
 routed again around the trunk. N5 is on E14, which is no longer the base to deliver (E15 is,
 runs/biotite_ide_eco.rst), so north has to run again on E15 in any case.
+
+Trunk nets in the release: two trial rounds on N5
+-------------------------------------------------
+
+The router reads a held net's shapes as fixed shapes and counts neither corner spacing nor
+end-of-line spacing against them, so N5's last 12 markers, each between a trunk net and a net
+beside it, stood for three rounds while the router counted none. Two trial rounds ran on a
+copy of N5's sixth round (flow variant ``nfix``, four threads, by hand with the stage's own
+scripts), each followed by the check at both gcell sizes:
+
+- T1 (the release of 1193f66): the trunk nets that a marker names are released with their
+  wires and rules, and the other net of the marker loses its wire and is routed again from its
+  guides. 5 trunk nets released, 6 nets rerouted, 775 nets released in all. The router, which
+  now sees the trunks as routed nets, went from 271 markers after pass 0 to 8 after pass 16,
+  all of them spacing between a trunk and a clock leaf net at the trunks' double spacing. The
+  check at both sizes listed 5 markers, none of them the 8: four between a rerouted net
+  (``_14744_``) and a trunk net that was still held, one corner spacing between two signal nets.
+- T2: as T1, with every trunk net within the 2.0 um reach of such a marker released as well
+  (12 trunks). The router stood at 425, 421 and 422 markers after passes 0 to 2, spacing at the
+  trunks' rule against held neighbours that the route cannot move, and the trial was stopped.
+
+T1's rule is the stage's (flow/lib/eco_release.py at 1193f66); T2's was not kept. Under T1 a
+marker against a trunk that was still held names that trunk, so the next round frees it.
