@@ -38,10 +38,16 @@ The base's hand-off was built from E15 and read back (HANDOFF CHECK PASS, 3 minu
 Makefile builds it from the timing ECO's layout, the flow variant ``eco``. ``north``'s has not
 been built.
 
-The SDCs source the sign-off command's own ``sdc.tcl`` (``at_mean_arrival``) by its path on
-this machine, to take the port budgets from the mean clock arrival at the registers. A chip top
-without that file must replace that line by a clock latency of its own. The Liberty models are
-of the functional mode only: in them ``scan_en`` has a hold arc and no setup arc.
+The project's SDCs take the port budgets from the mean clock arrival at the registers, with
+the sign-off command's own procedures (``at_mean_arrival``). The hand-off does not copy them.
+It reads each mode's SDC on the final layout as sign-off does (tree built, routed parasitics,
+the three corners, ``scan_en`` held low in func) and writes it out with OpenSTA's ``write_sdc``,
+so that every port budget names its reference register clock pin and the file sources nothing.
+The read-back check loads each delivered SDC on the delivered netlist with the platform's slow
+Liberty and the partitions' SS models, and fails on a ``source`` line or a call of the sign-off
+procedures. E15's delivered views were built before this change, with the project's SDCs
+copied, and have not been built again. The Liberty models are of the functional mode only: in
+them ``scan_en`` has a hold arc and no setup arc.
 
 Pins
 ----

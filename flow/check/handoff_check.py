@@ -164,6 +164,18 @@ def check_sdc(path, label):
         text = sdc.read()
     if not re.search(r"^\s*create_clock\s", text, re.M):
         fail(f"{label} creates no clock")
+    for command in ("set_input_delay", "set_output_delay"):
+        if not re.search(rf"^\s*{command}\s", text, re.M):
+            fail(f"{label} has no {command}")
+
+    # A chip team reads the SDC without this machine's sign-off procedures or environment.
+    for line in re.findall(r"^\s*source\s+(\S+)", text, re.M):
+        fail(f"{label} sources {line}")
+    for name in ("at_mean_arrival", "mean_clock_arrival"):
+        if re.search(rf"\b{name}\b", text):
+            fail(f"{label} calls {name}")
+    if "::env(" in text:
+        fail(f"{label} reads the environment")
 
 
 # LAYOUT

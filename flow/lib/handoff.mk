@@ -31,6 +31,10 @@ handoff_check = status=0; \
     HANDOFF_PARTITIONS='$(if $(filter $(top),$(block)),$(PARTITIONS))' \
     HANDOFF_MACRO_LEFS='$(if $(filter $(top),$(block)),$(foreach part,$(PARTITIONS),$(CURDIR)/$(1)/$(part)/$(part).lef))' \
     || status=1;) \
+  $(foreach mode,func shift,$(call orfs,$(top)) NUM_CORES=$(HANDOFF_THREADS) \
+    do-script SCRIPT=$(CURDIR)/flow/check/handoff_sdc_check.tcl HANDOFF_DESIGN=$(top) \
+    HANDOFF_FOLDER=$(CURDIR)/$(1)/top HANDOFF_MODE=$(mode) HANDOFF_PARTITIONS='$(PARTITIONS)' \
+    || status=1;) \
   $(PYTHON_EXE) flow/check/handoff_check.py --folder $(1) --top $(top) \
     $(addprefix --partition ,$(PARTITIONS)) --allow-empty 'fake.*' || status=1; \
   exit $$status
@@ -38,7 +42,7 @@ handoff_check = status=0; \
 # The arguments name the revision, the folder of its SDCs and the flow variant of its layout.
 define handoff
 $(HANDOFF)/$(1)/views.done: $(call handoff_top_inputs,$(3)) $(handoff_partition_inputs) \
-  $(2)/$(top).func.sdc $(2)/$(top).shift.sdc flow/lib/handoff.tcl
+  $(2)/$(top).func.sdc $(2)/$(top).shift.sdc flow/lib/handoff.tcl flow/lib/handoff_sdc.tcl
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/top $(HANDOFF)/$(1)/work $(addprefix $(HANDOFF)/$(1)/,$(PARTITIONS))
 
@@ -50,7 +54,10 @@ $(HANDOFF)/$(1)/views.done: $(call handoff_top_inputs,$(3)) $(handoff_partition_
 	cp $(call handoff_results,$(3))/6_final.gds $(HANDOFF)/$(1)/top/$(top).gds
 	cp $(call handoff_results,$(3))/6_final.v $(HANDOFF)/$(1)/top/$(top).v
 	cp $(call handoff_results,$(3))/6_final.spef $(HANDOFF)/$(1)/top/$(top).spef
-	cp $(2)/$(top).func.sdc $(2)/$(top).shift.sdc $(HANDOFF)/$(1)/top/
+	$(foreach mode,func shift,$(handoff_session) FLOW_VARIANT=$(3) do-script \
+	  SCRIPT=$(CURDIR)/flow/lib/handoff_sdc.tcl CORNERS="slow typ fast" HANDOFF_MODE=$(mode) \
+	  HANDOFF_SDC=$(CURDIR)/$(2)/$(top).$(mode).sdc \
+	  HANDOFF_OUT=$(CURDIR)/$(HANDOFF)/$(1)/top/$(top).$(mode).sdc &&) true
 
 	$(foreach block,$(PARTITIONS),cp $(call results,$(block))/final/$(block).lef \
 	  $(foreach name,SS TT FF,$(call results,$(block))/final/$(block)_$(name).lib) $(HANDOFF)/$(1)/$(block)/ && \
@@ -72,8 +79,9 @@ $(eval $(call handoff,north,eco/north,north))
 # DAMAGED HAND-OFF
 # A copy of the base hand-off in which the top's SS model is cut short, its TT model puts the
 # latest clock insertion below the earliest, the layout loses its top cell, the lane's abstract
-# loses pin ks_tag[3] and the GHASH SPEF is missing. The check must fail on each, with the
-# expected lines and no other.
+# loses pin ks_tag[3], the GHASH SPEF is missing, the func SDC is the project's own, which
+# sources sign-off's procedures, and the shift SDC is cut short. The check must fail on each,
+# with the expected lines and no other.
 HANDOFF_GOOD := $(HANDOFF)/base
 HANDOFF_BAD  := $(HANDOFF)/bad
 
@@ -92,6 +100,8 @@ handoff-check-bad: $(HANDOFF_GOOD)/views.done
 	  > $(HANDOFF_BAD)/cipher_lane/cipher_lane.lef
 	! cmp -s $(HANDOFF_GOOD)/cipher_lane/cipher_lane.lef $(HANDOFF_BAD)/cipher_lane/cipher_lane.lef
 	rm $(HANDOFF_BAD)/ghash_unit/ghash_unit.spef
+	cp constraints/$(top).func.sdc $(HANDOFF_BAD)/top/$(top).func.sdc
+	head -c 5000 $(HANDOFF_GOOD)/top/$(top).shift.sdc > $(HANDOFF_BAD)/top/$(top).shift.sdc
 	! ( $(call handoff_check,$(HANDOFF_BAD)) ) > $(HANDOFF_BAD)/check.log 2>&1
 	grep -q 'FAIL: top/$(top)_SS.lib does not load' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL: top/$(top)_TT.lib clock tree path on rise is [0-9.]* ps at the earliest and 100.00000 ps' \
@@ -103,6 +113,13 @@ handoff-check-bad: $(HANDOFF_GOOD)/views.done
 	test $$(grep -c 'FAIL: top/$(top).v connects 16 bits to u_lane[0-3].ks_tag, and the cipher_lane abstract has 15' \
 	  $(HANDOFF_BAD)/check.log) -eq 4
 	grep -q 'FAIL: ghash_unit/ghash_unit.spef is missing' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL: top/$(top).func.sdc sources /opt/signoff/sdc.tcl' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL: top/$(top).func.sdc calls at_mean_arrival' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL: top/$(top).func.sdc reads the environment' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL: top/$(top).shift.sdc does not load' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL: top/$(top).shift.sdc has no set_output_delay' $(HANDOFF_BAD)/check.log
 	! grep 'FAIL:' $(HANDOFF_BAD)/check.log | grep -v -e 'SS.lib does not load' -e 'TT.lib clock tree path' \
-	  -e 'has no top cell' -e 'ks_tag' -e 'ghash_unit.spef is missing' -e 'faults in the'
+	  -e 'has no top cell' -e 'ks_tag' -e 'ghash_unit.spef is missing' -e 'faults in the' \
+	  -e 'func.sdc sources /opt/signoff' -e 'func.sdc calls at_mean_arrival' -e 'func.sdc reads the environment' \
+	  -e 'shift.sdc does not load' -e 'shift.sdc has no set_output_delay'
 	@echo 'HANDOFF CHECK BAD PASS: every fault was found'

@@ -165,8 +165,8 @@ Known weaknesses: the top's tree is balanced on the global route's estimate of i
 which the routed nets beat by up to 75 ps on some branches; the global route's parasitics also
 overstate the partitions' clock feed at FF by 25 ps; the lane's threshold-swap session reads a
 SPEF whose scan-enable nets share names with instances (STA-1652), so 64 nets have no parasitics
-when its swaps are chosen; the top's delivered SDCs source sign-off's own sdc.tcl by an absolute
-path, which an integrator without this machine's sign-off command cannot read; the hand-off's
+when its swaps are chosen; the hand-off now writes each mode's SDC with OpenSTA's write_sdc from a session on the final layout, so that it
+sources nothing (tried on the top's placed database only: timing at three corners equals the project's SDC's in both modes; E15's delivered SDCs were copies that source sign-off's own sdc.tcl, and no hand-off has been built with the change); the hand-off's
 Liberty models are of the functional mode only; write_timing_model gives the top's clock
 insertion without the partitions' trees, which the hand-off writer corrects from the latency
 report; flat timing reads hold inside the partitions 4 to 5 ps worse than sign-off's views; the ECO's
