@@ -112,7 +112,8 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/fill.done $(BUILD)/$(1)/final.inputs
 	$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/lib/report.tcl STAGE=final
 	touch $$@
 
-$(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/place.done flow/lib/abstract.tcl
+$(eval $(call stamp,$(1),abstract,flow/lib/abstract.tcl))
+$(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/abstract.inputs
 	$(foreach corner,$(CORNER_VIEWS),$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
 	  CORNERS=$(corner) VIEW_SOURCE=3_place TIMING_VIEW=1 &&) true
 	touch $$@
@@ -120,7 +121,8 @@ $(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/place.done flow/lib/abstract.tcl
 # The top's clock tree and routing read the routed block, with its extracted wires and built
 # tree, from views of their own in final/. Synthesis and placement of the top, and CI, read the
 # placed views above.
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done flow/lib/views.tcl
+$(eval $(call stamp,$(1),views,flow/lib/views.tcl))
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.inputs
 	$(foreach corner,$(CORNER_VIEWS),$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/lib/views.tcl \
 	  CORNERS=$(corner) TIMING_VIEW=1 &&) true
 	touch $$@
