@@ -62,7 +62,7 @@ level  mutant  change                                                  answer (p
 top    1       ``front_last`` dropped from GHASH's carry decision      ``ghash_carry``
 top    12      ``EPOCH_LEN`` counter write data, ``op[1]`` stuck at 0  ``config_counter_data``
 top    15      entry 0 kept on a take from it, cleared on one from 1    ``top_input_valid``
-top    91      stage A waits behind every segment but a switch check   listed, timing only
+top    91      stage A waits behind every segment but a switch check   caught by the burst
 top    94      lane 0's output entry 0 loaded by every result          ``lane_result_entry``
 top    96      ``b_kind`` loaded when idle, held on a key issue        ``scheduler_stage_kind``
 top    99      a config starts while the position write is due         listed, timing only
@@ -133,17 +133,42 @@ steps reached a take from entry 1 and a full ring. In the run of the whole set b
 global route, ``lane_second_beat`` hit its 30-minute time-out (9 min 38 s before, none of its
 inputs changed), so a loaded machine can make ``make mutant-proofs`` fail on time alone.
 
-The two timing-only mutants stay listed. With mutant 91 a segment that needs no switch check
-holds stage A for a cycle, so the scheduler takes a segment or a key job every 3 cycles
-instead of 2, and a key job may follow a switch check in the cycle that decides its drop. With
-mutant 99 a config can start in the cycle after the last delayed position write instead of two
-cycles after it. We found no case in which either changes an egress flit, a response or its
-``D``, but that is an argument, not a proof. The plan gives the scheduler's rate only as a
-limit ("one segment every two cycles at most"), and neither document fixes the cycle in which
-a config starts, so a test on those cycles would test the RTL and not the specification. The
-workload figures do not move (4,000 cycles per 1,000 flits, no late flit), because 1-flit
-batches need one segment every 4 cycles. A proof that they change timing only would need the
-whole top, and was not tried.
+Mutant 91 is now caught by the workload run. Its change holds stage A for a cycle behind a
+segment that needs no switch check, so the scheduler takes a segment or a key job every 3
+cycles instead of 2. The bench had offered descriptors only at the flit rate, one every 4
+cycles, where that rate is enough. The workload run now sends the same 1,040 flits a second
+time with every descriptor offered as soon as the queue takes it (the burst), so the arbiter
+runs ahead of its lead as the interface note allows, and the data flits still go one every 4
+cycles. The design keeps 4,000 cycles per 1,000 flits and no late flit in the burst. With
+mutant 91 the job generator always holds a data segment that waits for a lane credit, the tag
+mask jobs, which take only a lane slot that no data job wants, stop getting one, and epoch
+ends wait for their masks::
+
+  burst: 4237 cycles per 1,000 flits, above 4,000
+  burst: 564 data flits waited at egress
+
+A flit now counts as late against the lower of the stream's fastest flit and a reference: one
+flit for each LD sent long after its descriptor, before the stream. The stream's own minimum
+alone would pass a keystream that is late for every flit by the same amount. In a scratch copy
+of the RTL whose egress saw the keystream 40 cycles late, the new rule flagged all 1,040 flits
+and the old one 1,014.
+
+``signoff run signoff/biotite_ide.toml --only lock,design,bench,coverage,mutants -j 3`` on
+those benches (RTL of af95aaa and 827b5cb, 15 min 10 s) passes: bench and coverage as before
+(100% of lines and branches, ``kflit_cycles`` 4000, ``late_flits`` 0), mutants 27 of 30 (90%)
+and 17 of 20 (85%), with 1, 12 and 15 (all) and 94, 96 and 99 (control) left, each answered
+above except 99.
+
+Mutant 99 stays listed. It lets a config start in the cycle after the last delayed position
+write, one cycle before the design does. By then both counter writes, the batch count and the
+flags are done, so ``D``, the status, the payload, the order and the counter file are the same,
+and only the response and what follows it move a cycle earlier. Every timing rule of the
+interface note and the plan is an upper bound (the 41-cycle lead, the 4,000-cycle limit, the
+ready lag and the reset times), and no document fixes the earliest cycle in which a config
+starts, so a test on that cycle would test the RTL and not the specification. STATUS reads
+every 8 to 1,000 batches with descriptor gaps of 1 to 4 found the mutant as fast as the design
+or faster (4,274 against 4,323 cycles in one case). A proof that it changes timing only would
+need the whole top, and was not tried.
 
 What the proofs leave open:
 

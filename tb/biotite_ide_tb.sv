@@ -104,6 +104,10 @@ module biotite_ide_tb;
   bit egress_hold;
   longint egress_budget;
 
+  int data_spacing;                      // least cycles from one data flit to the next, 0 for none
+  longint last_data_cycle;
+  int delayed_batch;                     // this batch's flits go first_flit_delay cycles after the lead
+  int first_flit_delay;
   longint descriptor_stalls;             // cycles with a descriptor offered and desc_ready low
   longint lead_overruns;                 // first flits sent later than the lead
   int last_sent_batch;
@@ -156,6 +160,7 @@ module biotite_ide_tb;
       first_flit_after_reset = -1;
       first_egress_credit_after_reset = -1;
       last_sent_batch = -1;
+      last_data_cycle = -100;
     end
 
     // outputs known once reset has acted
@@ -209,10 +214,12 @@ module biotite_ide_tb;
     ing_valid = 1'b0;
     if (!hold_idle_inputs) ing_data = stim.random_bits();
     if (!in_reset && ingress_credits > 0 && stim.ingress_program.size() > 0 && !ingress_hold
-        && $urandom_range(99) < ingress_rate && cycle >= stim.ingress_program[0].not_before) begin
+        && $urandom_range(99) < ingress_rate && cycle >= stim.ingress_program[0].not_before
+        && (!stim.ingress_program[0].is_data || cycle >= last_data_cycle + data_spacing)) begin
       if (!stim.ingress_program[0].is_data
           || (stim.ingress_program[0].batch < descriptors_sent
-              && cycle >= descriptor_cycle[stim.ingress_program[0].batch] + LEAD)) begin
+              && cycle >= descriptor_cycle[stim.ingress_program[0].batch] + LEAD
+                          + (stim.ingress_program[0].batch == delayed_batch ? first_flit_delay : 0))) begin
         ing_valid = 1'b1;
         ing_data = stim.ingress_program[0].flit;
         if (stim.ingress_program[0].is_data && stim.ingress_program[0].batch >= 0
@@ -220,7 +227,10 @@ module biotite_ide_tb;
             && stim.ingress_program[0].batch != last_sent_batch) begin
           lead_overruns++;
         end
-        if (stim.ingress_program[0].is_data) last_sent_batch = stim.ingress_program[0].batch;
+        if (stim.ingress_program[0].is_data) begin
+          last_sent_batch = stim.ingress_program[0].batch;
+          last_data_cycle = cycle;
+        end
         ingress_credits--;
         board.ingress_sent(stim.ingress_program[0].flit, stim.ingress_program[0].is_data, stim.ingress_program[0].batch,
                            cycle, batches_complete);
@@ -398,39 +408,62 @@ module biotite_ide_tb;
   endtask
 
   // WORKLOAD
-  // A data flit is late when its ingress-to-egress latency exceeds the run's minimum by more
-  // than 2 cycles. One MAC flit and one SET_START response can take the egress register ahead
-  // of a data flit, and each costs it one cycle. Any longer wait is a wait for keystream (or for
-  // a tag mask or GHASH room, which this load must not cause either).
+  // A data flit is late when its ingress-to-egress latency exceeds the lower of the reference
+  // latency and the stream's own fastest by more than 2 cycles. One MAC flit and one SET_START
+  // response can take the egress register ahead of a data flit, and each costs it one cycle.
+  // Any longer wait is a wait for keystream (or for a tag mask or GHASH room, which this load
+  // must not cause either).
   localparam int LATE_MARGIN = 2;
   localparam int WORKLOAD_FLITS = 1040;
   localparam int WINDOW_START = 32;
+  localparam int FLIT_SPACING = 4;
 
-  task automatic run_workload();
-    longint latency;
+  // The reference is the fastest of one flit for each LD, each sent long after its keystream
+  // was stored. Taking the minimum of the stream itself would let a keystream that is late for
+  // every flit by the same amount pass.
+  function automatic longint reference_latency();
+    longint fastest;
+    fastest = -1;
+    for (int i = board.data_latency.size() - 16; i < board.data_latency.size(); i++) begin
+      if (fastest < 0 || board.data_latency[i] < fastest) fastest = board.data_latency[i];
+    end
+    return fastest;
+  endfunction
+
+  task automatic send_reference_flits();
+    int batch [16];
+    for (int ld = 0; ld < 16; ld++) batch[ld] = stim.push_descriptor(4'(ld), 1);
+    step(4 * LEAD);
+    for (int ld = 0; ld < 16; ld++) stim.push_flits(batch[ld]);
+    wait_idle();
+  endtask
+
+  // 1-flit batches to the LDs in turn, with the data flits one every 4 cycles. The first flit
+  // goes delay cycles after its lead.
+  task automatic stream_batches(string phase, int descriptor_gap, int lds, int delay, longint reference,
+                                output longint window, output int late);
     longint fastest;
     longint slowest;
-    int late;
     int first;
     longint stalls_before;
     longint overruns_before;
-    // The power figure comes from this run, so idle inputs hold still as a real arbiter's would.
-    hold_idle_inputs = 1'b1;
-    wait_after_reset();
-    egress_window = 16;
-    for (int ld = 0; ld < 16; ld++) void'(stim.install(4'(ld), MIN_EPOCH, {$urandom, $urandom}));
-    wait_idle();
-    step(int'(BUSY_WINDOW));
-    for (int ld = 0; ld < 16; ld++) void'(stim.switch_key(4'(ld)));
-    wait_idle();
-
     first = board.data_checked;
     stalls_before = descriptor_stalls;
     overruns_before = lead_overruns;
-    for (int n = 0; n < WORKLOAD_FLITS; n++) void'(stim.push_batch(4'(n % 16), 1, 4));
-    wait_idle(4 * WORKLOAD_FLITS + 2000);
+    for (int n = 0; n < WORKLOAD_FLITS; n++) begin
+      int batch;
+      batch = stim.push_batch(4'(n % lds), 1, descriptor_gap);
+      if (n == 0) begin
+        delayed_batch = batch;
+        first_flit_delay = delay;
+      end
+    end
+    wait_idle(6 * WORKLOAD_FLITS + 2000);
+    delayed_batch = -1;
+    late = 0;
+    window = 0;
     if (board.data_checked - first != WORKLOAD_FLITS) begin
-      board.fail(cycle, $sformatf("workload: %0d data flits, expected %0d", board.data_checked - first, WORKLOAD_FLITS));
+      board.fail(cycle, $sformatf("%s: %0d data flits, expected %0d", phase, board.data_checked - first, WORKLOAD_FLITS));
       return;
     end
 
@@ -440,22 +473,63 @@ module biotite_ide_tb;
       if (board.data_latency[i] < fastest) fastest = board.data_latency[i];
       if (board.data_latency[i] > slowest) slowest = board.data_latency[i];
     end
-    late = 0;
     for (int i = first; i < first + WORKLOAD_FLITS; i++) begin
-      if (board.data_latency[i] > fastest + LATE_MARGIN) begin
+      if (board.data_latency[i] > (fastest < reference ? fastest : reference) + LATE_MARGIN) begin
         late++;
-        if (late <= 5) $display("workload: data flit %0d late, latency %0d cycles", i - first, board.data_latency[i]);
+        if (late <= 5) $display("%s: data flit %0d late, latency %0d cycles", phase, i - first, board.data_latency[i]);
       end
     end
-    latency = board.data_egress_cycle[first + WINDOW_START + 1000] - board.data_egress_cycle[first + WINDOW_START];
-    $display("workload: latency %0d to %0d cycles, %0d MACs, %0d descriptor stall cycles, %0d batches sent after the lead",
-             fastest, slowest, board.macs_checked, descriptor_stalls - stalls_before, lead_overruns - overruns_before);
-    $display("FIGURE kflit_cycles %0d", latency);
-    $display("FIGURE late_flits %0d", late);
+    window = board.data_egress_cycle[first + WINDOW_START + 1000] - board.data_egress_cycle[first + WINDOW_START];
+    $display("%s: latency %0d to %0d cycles against %0d, %0d cycles per 1,000 flits, %0d MACs, %0d descriptor stall cycles, %0d batches sent after the lead",
+             phase, fastest, slowest, reference, window, board.macs_checked, descriptor_stalls - stalls_before,
+             lead_overruns - overruns_before);
+    if (window > 4000) board.fail(cycle, $sformatf("%s: %0d cycles per 1,000 flits, above 4,000", phase, window));
+  endtask
 
-    // The interface promises keystream within the 41-cycle lead under exactly this load.
-    if (late > 0) board.fail(cycle, $sformatf("workload: %0d data flits waited for keystream", late));
-    if (latency > 4000) board.fail(cycle, $sformatf("workload: %0d cycles per 1,000 flits, above 4,000", latency));
+  task automatic run_workload();
+    longint reference;
+    longint window;
+    int late;
+    int burst_gap;
+    int burst_lds;
+    int burst_delay;
+    // The power figure comes from this run, so idle inputs hold still as a real arbiter's would.
+    hold_idle_inputs = 1'b1;
+    wait_after_reset();
+    egress_window = 16;
+    for (int ld = 0; ld < 16; ld++) void'(stim.install(4'(ld), MIN_EPOCH, {$urandom, $urandom}));
+    wait_idle();
+    step(int'(BUSY_WINDOW));
+    for (int ld = 0; ld < 16; ld++) void'(stim.switch_key(4'(ld)));
+    wait_idle();
+    data_spacing = FLIT_SPACING;
+    send_reference_flits();
+    reference = reference_latency();
+
+    // descriptors at the flit rate, every first flit exactly at the lead (not with +burst_only)
+    if (!$test$plusargs("burst_only")) begin
+      stream_batches("workload", FLIT_SPACING, 16, 0, reference, window, late);
+      $display("FIGURE kflit_cycles %0d", window);
+      $display("FIGURE late_flits %0d", late);
+      // The interface promises keystream within the 41-cycle lead under exactly this load.
+      if (late > 0) board.fail(cycle, $sformatf("workload: %0d data flits waited for keystream", late));
+    end
+
+    // The same flits with every descriptor offered as soon as the queue takes it, so the
+    // arbiter runs ahead and each flit goes later than its lead. The rate must still hold.
+    // +burst_gap=N offers the descriptors N cycles apart instead. +burst_lds=N sends the batches
+    // to N LDs in turn, and +burst_delay=N sends the first flit N cycles after its lead, which
+    // shifts every later flit against the descriptors.
+    if (!$value$plusargs("burst_gap=%d", burst_gap)) burst_gap = 0;
+    if (!$value$plusargs("burst_lds=%d", burst_lds)) burst_lds = 16;
+    if (!$value$plusargs("burst_delay=%d", burst_delay)) burst_delay = 0;
+    if (burst_lds < 1 || burst_lds > 16) begin
+      board.fail(cycle, $sformatf("burst: %0d LDs asked for, 1 to 16 are keyed", burst_lds));
+      burst_lds = 16;
+    end
+    stream_batches("burst", burst_gap, burst_lds, burst_delay, reference, window, late);
+    if (late > 0) board.fail(cycle, $sformatf("burst: %0d data flits waited at egress", late));
+    data_spacing = 0;
   endtask
 
   // CONFIGURATION
@@ -1163,6 +1237,10 @@ module biotite_ide_tb;
     first_descriptor_after_reset = -1;
     first_flit_after_reset = -1;
     first_egress_credit_after_reset = -1;
+    data_spacing = 0;
+    last_data_cycle = -100;
+    delayed_batch = -1;
+    first_flit_delay = 0;
     descriptor_stalls = 0;
     lead_overruns = 0;
     hold_idle_inputs = 1'b0;
