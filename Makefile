@@ -187,6 +187,7 @@ include eco/north/rules.mk
 include tests/scan/rules.mk
 include tests/fourstate/rules.mk
 include tests/mutants/rules.mk
+include tests/throughput/rules.mk
 include flow/check/rules.mk
 include flow/flat/rules.mk
 

@@ -133,6 +133,7 @@ step sources 1 make sources-check
 step sources_bad 1 make sources-check-bad
 step fourstate 1 make fourstate-sim
 step fourstate_bad 1 make fourstate-sim-bad
+step throughput 4 make throughput-checks
 if [ $top = 0 ]; then
   step final_checks 1 make final-checks
   step final_checks_bad 1 make final-check-bad

@@ -68,7 +68,7 @@ estimates.
 |---|---|---|---|
 | throughput, 1-flit batches, LD change every batch | at most 4,000 cycles per 1,000 flits | 4,000 | bench `test=workload` (runs/function_checks.rst) |
 | flits that wait for keystream (41-cycle lead) | 0 | 0 | bench `test=workload` |
-| bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80%, lane 90% and 95%, GHASH 100% and 90%; 13 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`, top 15 by k-induction), top 91 and 99 timing-only | runs/function_checks.rst |
+| bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 85%, lane 90% and 95%, GHASH 100% and 90%; 13 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`, top 15 by k-induction); top 91 caught by the workload's descriptor burst; top 99 listed (it starts a config a cycle earlier, which no document bounds) | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 3` on 49f156e with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
@@ -144,6 +144,19 @@ Closed:
 
 Open (signoff/pending is empty: E15's whole sign-off passes every check):
 
+- The throughput requirement under a burst of descriptors. With descriptors offered 3 cycles
+  apart (the arbiter running ahead, as the interface note allows), the burst's first flit one
+  cycle after its 41-cycle lead and the data flits one every 4 cycles, the RTL needs 4,292
+  cycles per 1,000 flits (limit 4,000) and 303 flits wait at egress, up to 182 cycles; with the
+  workload stream ahead and a 14-cycle delay, 4,291 and 319. A tag-mask job waits about 2,000
+  cycles in the job generator's key register, because a key job issues only when the data
+  register is empty, and the two lane credits, which come back 8 cycles after issue when a job
+  waits a cycle for a ring port, hold the data jobs to exactly one every 4 cycles, so that
+  register never empties. The epoch ends then wait for their masks. `make throughput-checks`
+  keeps both loads and fails on them (it passes the sign-off bench's own burst); `make signoff`
+  runs it as a listed miss. It is not in the sign-off bench, whose every run must pass for the
+  mutant check. The fix is a change of the RTL (a key job that waits must win a lane slot), which
+  the frozen RTL and every signed-off layout of the top predate; it has not been made.
 - The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
@@ -158,8 +171,9 @@ Open (signoff/pending is empty: E15's whole sign-off passes every check):
   per-layer global-route capacities cut the router's CPU time by 28% (L16), but are not yet in
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
   15 to 17 minutes a run at two threads, six runs.
-- Top mutants 91 and 99 change only timing that no specified cycle fixes
-  (runs/function_checks.rst).
+- Top mutant 99 starts a config one cycle earlier than the design, which changes no output
+  value and which no document bounds from below, so no test within the specification catches
+  it; a proof on the whole top was not tried (runs/function_checks.rst).
 
 Known weaknesses: the top's tree is balanced on the global route's estimate of its clock wires,
 which the routed nets beat by up to 75 ps on some branches; the global route's parasitics also
