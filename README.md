@@ -66,8 +66,8 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, 1-flit batches, LD change every batch | at most 4,000 cycles per 1,000 flits | 4,000 | bench `test=workload` (runs/function_checks.rst) |
-| flits that wait for keystream (41-cycle lead) | 0 | 0 | bench `test=workload` |
+| throughput, 1-flit batches, LD change every batch | at most 4,000 cycles per 1,000 flits | 4,000 with descriptors at the flit rate and with the queue kept full; missed with descriptors 3 cycles apart: 4,292 and 4,291 | bench `test=workload` (runs/function_checks.rst); `make throughput-checks` on 6ce7b96 |
+| flits that wait for keystream (41-cycle lead) | 0 | 0 in the sign-off bench; missed with descriptors 3 cycles apart: 303 and 319 wait for tag masks, up to 182 cycles | bench `test=workload`; `make throughput-checks` on 6ce7b96 |
 | bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 85%, lane 90% and 95%, GHASH 100% and 90%; 13 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`, top 15 by k-induction); top 91 caught by the workload's descriptor burst; top 99 listed (it starts a config a cycle earlier, which no document bounds) | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 3` on 49f156e with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
@@ -155,8 +155,12 @@ Open (signoff/pending is empty: E15's whole sign-off passes every check):
   register never empties. The epoch ends then wait for their masks. `make throughput-checks`
   keeps both loads and fails on them (it passes the sign-off bench's own burst); `make signoff`
   runs it as a listed miss. It is not in the sign-off bench, whose every run must pass for the
-  mutant check. The fix is a change of the RTL (a key job that waits must win a lane slot), which
-  the frozen RTL and every signed-off layout of the top predate; it has not been made.
+  mutant check. The plan counts on 0.14 spare lane slots a flit for the mask
+  jobs, and under this alignment the credit loop leaves none, so a priority for a waiting key
+  job alone would take its slot from a data job; a shorter credit loop or a third lane credit
+  (which needs a deeper lane input queue, a change of the partition) would restore the spare
+  slots. Either is a change of the RTL, which the frozen RTL and every signed-off layout
+  predate; it has not been made or tried.
 - The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
