@@ -5,8 +5,9 @@ The plan was reviewed before any design work by readers who had only the require
 plan. Each worked concrete cases through it and reported only faults that they could show.
 A second review of the plan added six cases on configuration, tag masks and reset. The table
 keeps each fault, its severity, the fix in the specification, and the test or run that covers
-it. A row whose cover is marked "open" has no passing test or run yet, and is listed in
-signoff/pending.
+it. A row whose cover is marked "open" has no passing test or run yet, and is listed among
+the open items of the README. The last table holds a fault that the top bench found after the
+reviews.
 
 Bench runs are named by their plusargs (``test=workload`` and so on) and are described in
 tb/README.
@@ -276,3 +277,28 @@ routed or signed off, so every cover is open.
      - Repair runs with the base's margins, which the base's timing ECO has already met, so it
        finds work only on the changed nets and the tightened ports.
      - open: the revision's count
+
+Found by the bench after the reviews
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Sixteen LDs at epoch length 16, 1-flit batches with an LD change at every batch, data
+       flits one every 4 cycles and the descriptors offered 3 cycles apart, so the arbiter runs
+       ahead of its lead. The two lane credits come back 8 cycles after issue when a job waits
+       a cycle for a ring port, which holds the data jobs at one every 4 cycles, and a key job
+       issues only when the data register is empty. A tag-mask job waits about 2,000 cycles,
+       and the epoch ends wait for their masks: 4,292 cycles per 1,000 flits and 303 late
+       flits. Finding 1's spare lane slots assume a credit loop that keeps up.
+     - high
+     - Open. The spare slots come back with a shorter credit loop or a third lane credit (a
+       deeper lane input queue), not with a priority for the key job alone.
+     - open: ``make throughput-checks`` fails
