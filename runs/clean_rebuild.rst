@@ -55,3 +55,69 @@ The top's sign-off then asked for a run of each partition's own on the GDS that 
 d8cd860. Both read SIGNOFF PASS (the lane 25 checks, GHASH 26), with G9's and L13's figures:
 setup +15.3 ps and hold +7.1 ps for the lane, +26.5 ps and +4.7 ps for GHASH, 12,246 and 22,846
 timed endpoints, so runs/signoff.csv did not change.
+
+Third rebuild: ``make signoff`` from a clean checkout (G12, L17, T20)
+-----------------------------------------------------------------------
+
+On a replaced machine (15 cores of a 2.0 GHz Xeon, 48 GB) with an empty build folder, ``make
+signoff`` ran from a fresh worktree of be9d932, as a new user would run it. It was stopped
+with every other run of the machine at 09:14, 2 h 59 min after its start, and was started again
+at 14:22 from a new worktree of the same commit in the same build folder. The stages whose
+inputs had not changed were kept. So the figures below are of one build in two pieces, not of
+one run.
+
+The first piece (06:15:29 to 09:14, stage ends from the stamps; GHASH and the lane on four
+threads each, the top's placement on eight beside them):
+
+================  ======================  ======================  =============
+stage             GHASH                   lane                    top
+================  ======================  ======================  =============
+synthesis         3 min 32 s              7 min 4 s               2 min 36 s
+floorplan         2 min 26 s              2 min 28 s              2 min 49 s
+global placement  4 min 0 s               11 min 25 s             3 min 28 s
+placement         3 min 49 s              6 min 8 s               8 min 54 s
+abstracts         1 min 0 s               1 min 29 s
+clock tree        3 min 16 s              9 min 36 s
+global route      15 min 41 s             30 min 2 s
+detailed route    2 h 6 min 43 s          stopped in pass 2
+fill              39 s
+================  ======================  ======================  =============
+
+GHASH waited 14 minutes for the lane's abstract before its tree, because the script starts
+both partitions' builds together. Its router passes took 1 h 56 min 32 s. The lane's first
+router pass took 45 min 38 s and left 21,807 markers, and its second had run 55 minutes when it
+was stopped. Against L15's stage times (runs/cipher_lane_runtime.rst) this machine is 1.37 to
+1.57 times slower: synthesis 7 min 4 s against 4 min 30 s, global placement 11 min 25 s against
+8 min 2 s, the tree 9 min 36 s against 6 min 26 s, the global route 30 min 2 s against 21 min
+56 s and the first router pass 45 min 38 s against 33 minutes.
+
+The second piece started at 14:22:02. The abstracts ran again (1 min 55 s), because their rule
+then compared its script's date, which a fresh worktree makes newer than the stamp, and with
+them the top's synthesis and placement (14:24 to 14:46, eight threads). The abstracts and the
+partitions' views now follow their scripts' content, as every other stage does, so a fresh
+checkout keeps them. The rest kept what the first piece had built:
+
+==========================  =====================  ==============================================
+step                        wall                   result
+==========================  =====================  ==============================================
+GHASH final and views       6 min 41 s             6_final.v ba9d53f8..., 6_final.def f3485bf2...,
+                                                   the same files as G9, G10 and G11
+GHASH sign-off, 3 threads   35 min                 SIGNOFF PASS, 27 checks; setup +26.5 ps, hold
+                                                   +4.7 ps, runs/signoff.csv unchanged
+lane detailed route         3 h 46 min             no marker after 8 passes (router 3 h 33 min)
+lane fill, final, views     14 min 18 s            6_final.v 14aa0054..., 6_final.def 41768037...,
+                                                   vt_swap.list 785e1acb..., as L13 to L15
+top synthesis to placement  22 min                 T20: 40,446 cells, 7,219.3 um2, -3.1 ps, TNS
+                                                   -19.6 ps, hold +0.5 ps, as T19
+==========================  =====================  ==============================================
+
+The lane's router passes took 50 min 25 s, 1 h 5 min 48 s, 55 min 19 s, 31 min 12 s and
+then under six minutes each, with 30,031, 5,319, 4,813, 179, 15, 4, 4 and 0 markers. The
+second and third passes left L15's 5,319 and 4,813, and the final files are L15's. The second
+and third passes ran beside a CI trial and other simulations on up to ten more threads, and the
+first beside GHASH's sign-off, the top's placement until 14:46 and simulations on three
+threads; it took 1.53 times L15's 33 minutes. The lane's build from synthesis to its views, without the stop, adds
+up to 5 h 9 min on this machine, against L15's 3 h 18 min.
+
+The top's tree, global and detailed route (``make fill-biotite_ide``, 14 threads in its
+detailed route) started at 18:24:31.

@@ -18,11 +18,21 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 
 ## Status
 
-The base of every level has a SIGNOFF PASS run in both modes: `ghash_unit` (G9, and G11 on
-this machine), `cipher_lane` (L13, and L15 on this machine) and the top `biotite_ide`, whose
-layout to deliver is E15, the timing ECO of R7 (runs/biotite_ide_eco.rst). The revision `north`
-has no signed-off layout yet, and no single `make signoff` run from a clean checkout has been
-made, so the block is not yet released.
+The base of every level has a SIGNOFF PASS run in both modes: `ghash_unit` (G9, G11 and
+G12), `cipher_lane` (L13, and L15) and the top `biotite_ide`, whose layout to deliver is E15,
+the timing ECO of R7 (runs/biotite_ide_eco.rst). The top bench has since found a load within
+the interface note under which the RTL misses the throughput requirement (4,292 cycles per
+1,000 flits against 4,000; see Open), so the frozen RTL and every layout built from it do not
+meet the requirements. The revision `north` has no signed-off layout yet, and no single `make
+signoff` run from a clean checkout has reached the end, so the block is not released.
+
+- The machine was replaced, and with it the build folder: E15, R7 and their hand-off views are
+  no longer on it, and the figures below come from the runs named, not from this machine's
+  build. `make signoff` from a clean checkout of be9d932 (runs/clean_rebuild.rst, third
+  rebuild) rebuilt GHASH (G12) with the same final netlist and DEF as G9 and signed it off
+  again (SIGNOFF PASS, 27 checks, 35 min on three threads, runs/signoff.csv unchanged), and
+  the top's placement (T20) with T19's figures. The run was stopped with the machine's other
+  runs after 2 h 59 min and resumed in a second piece; see the record for how far it got.
 
 - E15's whole sign-off run (`signoff run signoff/biotite_ide.toml -j 8 --record`, 58 min) ends
   `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps at SS, hold +17.5, +10.5 and +0.6 ps at
