@@ -69,7 +69,7 @@ between 6f28b57 and 5662b3e that were not committed (their changes are described
 runs/biotite_ide_eco.rst); E8 on those of 5662b3e; I1 on those of 6f28b57 with the grid now in
 3431851 applied in a build folder of its own, and I2 the same with the tree held as in 3431851;
 E9 on the scripts of 63db29c (its repair and hold are E8's); E10 on those of 175f02f, and E11
-on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; E15 on the scripts of 2f4b9b8 (its repair and first round E14's), its first sign-off, S10 and final checks on 2f4b9b8, its whole sign-off, flat timing and hand-off on 8e1e08e; N3 on 6afed47, N4 on 2f4b9b8 with an uncommitted north.tcl (described in runs/biotite_ide_north.rst), N5 on c310fe2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32 and 01ca611. Slack
+on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; E15 on the scripts of 2f4b9b8 (its repair and first round E14's), its first sign-off, S10 and final checks on 2f4b9b8, its whole sign-off, flat timing and hand-off on 8e1e08e; N3 on 6afed47, N4 on 2f4b9b8 with an uncommitted north.tcl (described in runs/biotite_ide_north.rst), N5 on c310fe2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32, 01ca611, be9d932, 49f156e and 6ce7b96; G12, L17, T20 and G12's sign-off on be9d932; the top's function checks with the burst on 49f156e's RTL with the benches of 6c2fa5d, and `make throughput-checks` on 6ce7b96. Slack
 is at the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -104,7 +104,7 @@ estimates.
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
 | GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
 | the project's final-layout checks | pass at every level | pass on E15 (`make final-checks TOP_VARIANT=eco15`) and E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E15, E14, L15, G11 |
-| CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs; 1,706 s on 01ca611 beside the hand-off; 1,006 s, 15 steps, on 969ab23 beside E15's sign-off); the landing's CI run on f30826b took 1,292 s | CI trials |
+| CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs; 1,706 s on 01ca611 beside the hand-off; 1,006 s, 15 steps, on 969ab23 beside E15's sign-off; on the replaced, slower machine 2,209 s on be9d932, 2,028 s on 49f156e and 2,015 s on 6ce7b96, each beside the lane's route); the landing's CI run on f30826b took 1,292 s | CI trials |
 | flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | E15: four of six runs pass; func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both missed (E14: -5.2 and -0.3 ps); shift SS, TT, FF and func TT pass; `make flat-timing-bad` fails on all four of its faults | E15 (`make -k -j 3 flat-timing THREADS=1`), E14 |
 
 
@@ -146,6 +146,12 @@ Closed:
 - The flow's stage report reads setup as sign-off does (scan_en low in the functional mode),
   which accounts for the lane's 6.5 ps gap (runs/cipher_lane_runtime.rst).
 - The top's planned size is 32,000 cells, and its 32,855 synthesised cells pass.
+- Top mutant 91: the workload run now repeats its stream with the descriptors running ahead of
+  their lead, which catches it (4,237 cycles per 1,000 flits with the mutant, 4,000 without).
+- The hand-off writes each mode's SDC from the final layout with OpenSTA, so the delivered SDCs
+  source none of sign-off's procedures (tried on the top's placement; no hand-off built since).
+- A fresh checkout keeps the partitions' abstracts and views in a build folder, since their
+  rules now follow their scripts' content.
 - CI (`make ci`) with the early sign-off of every level and the project's own checks. Its
   independent steps run side by side: the three levels' function checks on three threads each,
   the four-state runs and both partitions' flows beside them, and the two partitions' placements
@@ -184,7 +190,13 @@ Open (signoff/pending is empty: E15's whole sign-off passes every check):
 - `make signoff` in one working session. The lane's detailed route is 71% of its 3 h 18 min;
   per-layer global-route capacities cut the router's CPU time by 28% (L16), but are not yet in
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
-  15 to 17 minutes a run at two threads, six runs.
+  15 to 17 minutes a run at two threads, six runs. On the replaced machine the lane alone took
+  5 h 9 min (L17), so the run from a clean checkout spans sessions: the third rebuild has built
+  and signed off GHASH and built the lane and the top's placement, and its top route started
+  at 18:24 on 2026-12-29. A build folder kept between sessions resumes it from the stages built.
+  The top's tree waits for the lane's routed views only for the latency of the lane's own tree,
+  which is known after the lane's tree stage; starting the top's tree from views of the lane's
+  global route would overlap the two routes, and has not been tried.
 - Top mutant 99 starts a config one cycle earlier than the design, which changes no output
   value and which no document bounds from below, so no test within the specification catches
   it; a proof on the whole top was not tried (runs/function_checks.rst).
@@ -239,9 +251,10 @@ counts (flow/signoff.sh): the two partitions on four threads each with the top's
 placement beside them, each partition's sign-off as soon as its layout is built, and the
 revision north beside the top's sign-off. Every step prints its start, end and thread count,
 and a step whose inputs failed is reported as failed, not run. Its critical path is the lane's
-build (3 h 18 min in L15), the top's tree, global and detailed route (about 3 h 30 min in R6),
-the timing ECO and north's route, so it still takes more than one working session, and it has
-not yet run to the end.
+build (3 h 18 min in L15, 5 h 9 min on the replaced machine in L17), the top's tree, global and
+detailed route (about 3 h 30 min in R6), the timing ECO and north's route, so it takes more than
+one working session, and it has not yet run to the end. It also runs `make throughput-checks`,
+which fails on the RTL (see Open).
 
 ## Tools
 
