@@ -300,5 +300,7 @@ Found by the bench after the reviews
        flits. Finding 1's spare lane slots assume a credit loop that keeps up.
      - high
      - Open. The spare slots come back with a shorter credit loop or a third lane credit (a
-       deeper lane input queue), not with a priority for the key job alone.
+       deeper lane input queue), not with a priority for the key job alone: one for a key job
+       that has waited 16 cycles, tried on a scratch copy of the RTL, still needs 4,288 cycles
+       per 1,000 flits.
      - open: ``make throughput-checks`` fails

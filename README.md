@@ -176,7 +176,9 @@ Open (signoff/pending is empty: E15's whole sign-off passes every check):
   job alone would take its slot from a data job; a shorter credit loop or a third lane credit
   (which needs a deeper lane input queue, a change of the partition) would restore the spare
   slots. Either is a change of the RTL, which the frozen RTL and every signed-off layout
-  predate; it has not been made or tried.
+  predate; neither has been made. A priority for a key job that has waited 16 cycles was tried
+  on a scratch copy of the RTL and still needs 4,288 and 4,287 cycles per 1,000 flits on the
+  two loads.
 - The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
