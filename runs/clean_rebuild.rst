@@ -119,5 +119,14 @@ first beside GHASH's sign-off, the top's placement until 14:46 and simulations o
 threads; it took 1.53 times L15's 33 minutes. The lane's build from synthesis to its views, without the stop, adds
 up to 5 h 9 min on this machine, against L15's 3 h 18 min.
 
+Beside the top's tree and global route, ``signoff run signoff/cipher_lane.toml -j 3`` judged
+L17 (commit be9d932, out folder of its own, 36 min 54 s): SIGNOFF PASS with 28 checks, setup
++15.3 ps, hold +7.1 ps and 12,246 timed endpoints, L13's figures, which its record check
+compared with runs/signoff.csv (15 of 15 items).
+
 The top's tree, global and detailed route (``make fill-biotite_ide``, 14 threads in its
-detailed route) started at 18:24:31.
+detailed route) started at 18:24:31. Its tree stage ended at 18:46:14 (21 min 43 s) with the
+stage report of C11's tree: setup -64.1 ps, hold -82.8 ps, 46,324 cells. The global route
+stage, whose repair took 38 minutes of C8's 1 h 18 min, was still running when the session's
+runs were stopped, so the rest of the third rebuild (the top's routes, timing ECO, north, the
+top's sign-offs and the project's checks on the final layouts) has not run.

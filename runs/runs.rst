@@ -115,7 +115,7 @@ N4   biotite_ide  N3 incremental only, stopped      19.3 est   0        10.0
 N5   biotite_ide  north on E14, full GRT, 12 left   -4.7 est   0        10.0              12
 S10  biotite_ide  scan shift of E15 final netlist
 G12  ghash_unit   third clean rebuild, sign-off     as G9                                      5193  34351
-L17  cipher_lane  third clean rebuild, to GDS       as L13                                     6899  57235
+L17  cipher_lane  third clean rebuild, sign-off     as L13                                     6899  57235
 T20  biotite_ide  placement of the third rebuild    -3.1       -19.6    0.5                    7219  40446
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
@@ -205,5 +205,5 @@ the repair's slack and hold; N5's count is the markers listed at both sizes afte
 round (biotite_ide_north.rst). S10 is the scan shift of E15's final netlist.
 G12, L17 and T20 are the third rebuild, ``make signoff`` from a clean checkout of be9d932 on a
 replaced machine, in two pieces (clean_rebuild.rst): G12 and L17 have the same final netlists
-and DEFs as G9 and L13, G12's sign-off passes again with G9's figures, and T20 is the top's
-placement with T19's figures.
+and DEFs as G9 and L13, their sign-off runs pass again with G9's and L13's figures, and T20 is
+the top's placement with T19's figures.

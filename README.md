@@ -19,7 +19,7 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 ## Status
 
 The base of every level has a SIGNOFF PASS run in both modes: `ghash_unit` (G9, G11 and
-G12), `cipher_lane` (L13, and L15) and the top `biotite_ide`, whose layout to deliver is E15,
+G12), `cipher_lane` (L13, L15 and L17) and the top `biotite_ide`, whose layout to deliver is E15,
 the timing ECO of R7 (runs/biotite_ide_eco.rst). The top bench has since found a load within
 the interface note under which the RTL misses the throughput requirement (4,292 cycles per
 1,000 flits against 4,000; see Open), so the frozen RTL and every layout built from it do not
@@ -30,8 +30,10 @@ signoff` run from a clean checkout has reached the end, so the block is not rele
   no longer on it, and the figures below come from the runs named, not from this machine's
   build. `make signoff` from a clean checkout of be9d932 (runs/clean_rebuild.rst, third
   rebuild) rebuilt GHASH (G12) with the same final netlist and DEF as G9 and signed it off
-  again (SIGNOFF PASS, 27 checks, 35 min on three threads, runs/signoff.csv unchanged), and
-  the top's placement (T20) with T19's figures. The run was stopped with the machine's other
+  again (SIGNOFF PASS, 27 checks, 35 min on three threads, runs/signoff.csv unchanged), the
+  lane (L17) with L13's final netlist, DEF and swap list, signed off again (SIGNOFF PASS, 28
+  checks, 37 min), and the top's placement (T20) with T19's figures and its tree stage with
+  C11's tree report. The run was stopped with the machine's other
   runs after 2 h 59 min and resumed in a second piece; see the record for how far it got.
 
 - E15's whole sign-off run (`signoff run signoff/biotite_ide.toml -j 8 --record`, 58 min) ends
@@ -69,7 +71,7 @@ between 6f28b57 and 5662b3e that were not committed (their changes are described
 runs/biotite_ide_eco.rst); E8 on those of 5662b3e; I1 on those of 6f28b57 with the grid now in
 3431851 applied in a build folder of its own, and I2 the same with the tree held as in 3431851;
 E9 on the scripts of 63db29c (its repair and hold are E8's); E10 on those of 175f02f, and E11
-on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; E15 on the scripts of 2f4b9b8 (its repair and first round E14's), its first sign-off, S10 and final checks on 2f4b9b8, its whole sign-off, flat timing and hand-off on 8e1e08e; N3 on 6afed47, N4 on 2f4b9b8 with an uncommitted north.tcl (described in runs/biotite_ide_north.rst), N5 on c310fe2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32, 01ca611, be9d932, 49f156e and 6ce7b96; G12, L17, T20 and G12's sign-off on be9d932; the top's function checks with the burst on 49f156e's RTL with the benches of 6c2fa5d, and `make throughput-checks` on 6ce7b96. Slack
+on those with a release reach of 2.0 um; E12 on those of f205697; C12, R7 and R7's sign-off on those of 43442a8; E13 on those of f30826b, its last three steps and its sign-off on 56487c7; N1 on 56487c7; E14 on 3ba6eda with eco_finish.tcl of 7ebada2 (its open-round lines do nothing without that round), N2 on 3ba6eda's north.tcl with the guide fix of that commit, O1 by hand from E14's second round, S9, flat timing and the final checks of E14 on 7ebada2; E15 on the scripts of 2f4b9b8 (its repair and first round E14's), its first sign-off, S10 and final checks on 2f4b9b8, its whole sign-off, flat timing and hand-off on 8e1e08e; N3 on 6afed47, N4 on 2f4b9b8 with an uncommitted north.tcl (described in runs/biotite_ide_north.rst), N5 on c310fe2; the CI trials on 008d15d, 4751fd4, 3431851, 450bc32, 01ca611, be9d932, 49f156e and 6ce7b96; G12, L17, T20 and the sign-offs of G12 and L17 on be9d932; the top's function checks with the burst on 49f156e's RTL with the benches of 6c2fa5d, and `make throughput-checks` on 6ce7b96. Slack
 is at the slow corner (SS) with 5% OCV and 28 ps uncertainty; placed figures have ideal clocks, and
 the top's rest on its partitions' placed views and the SRAMs' typical-only views, so they are
 estimates.
@@ -194,8 +196,9 @@ Open (signoff/pending is empty: E15's whole sign-off passes every check):
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
   15 to 17 minutes a run at two threads, six runs. On the replaced machine the lane alone took
   5 h 9 min (L17), so the run from a clean checkout spans sessions: the third rebuild has built
-  and signed off GHASH and built the lane and the top's placement, and its top route started
-  at 18:24 on 2026-12-29. A build folder kept between sessions resumes it from the stages built.
+  and signed off GHASH and the lane, and built the top's placement and tree; its global route
+  was running at the stop. A build folder kept between sessions resumes it from the stages
+  built.
   The top's tree waits for the lane's routed views only for the latency of the lane's own tree,
   which is known after the lane's tree stage; starting the top's tree from views of the lane's
   global route would overlap the two routes, and has not been tried.
