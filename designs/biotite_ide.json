@@ -74,6 +74,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=long",
+      "+test=install",
       "+test=config",
       "+test=rotation",
       "+test=order",

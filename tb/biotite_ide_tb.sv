@@ -12,6 +12,7 @@ module biotite_ide_tb;
   localparam int QUIET = 16;
   localparam int MAX_EGRESS_CREDITS = 31;
   localparam longint RUN_CYCLES = 40000;
+  localparam longint SWEEP_CYCLES = 80000;
   localparam string ANSWER_FILES [3] = '{"tests/cases/fips197_aes256.txt", "tests/cases/gcm_aes256_vectors.txt",
                                           "tests/cases/epoch_vectors.txt"};
 
@@ -115,6 +116,7 @@ module biotite_ide_tb;
   longint first_descriptor_after_reset;
   longint first_flit_after_reset;
   longint first_egress_credit_after_reset;
+  longint run_limit;
 
   // Zero until the reset has acted, so no output is judged before it.
   function automatic bit outputs_judged();
@@ -195,7 +197,8 @@ module biotite_ide_tb;
       desc_flits = 6'($urandom);
     end
     if (!in_reset && stim.descriptor_program.size() > 0
-        && cycle >= last_descriptor_cycle + stim.descriptor_program[0].gap) begin
+        && cycle >= last_descriptor_cycle + stim.descriptor_program[0].gap
+        && cycle >= stim.descriptor_program[0].not_before) begin
       desc_valid = 1'b1;
       desc_ld = stim.descriptor_program[0].ld;
       desc_flits = 6'(stim.descriptor_program[0].flits - 1);
@@ -285,8 +288,8 @@ module biotite_ide_tb;
     end
     if (ing_valid) ingress_sent++;
 
-    if (board.errors > 20 || cycle > RUN_CYCLES) begin
-      if (cycle > RUN_CYCLES) board.fail(cycle, "watchdog: run cycle limit reached");
+    if (board.errors > 20 || cycle > run_limit) begin
+      if (cycle > run_limit) board.fail(cycle, "watchdog: run cycle limit reached");
       finish_run();
     end
   end
@@ -421,20 +424,20 @@ module biotite_ide_tb;
   // The reference is the fastest of one flit for each LD, each sent long after its keystream
   // was stored. Taking the minimum of the stream itself would let a keystream that is late for
   // every flit by the same amount pass.
-  function automatic longint reference_latency();
+  function automatic longint reference_latency(int lds = 16);
     longint fastest;
     fastest = -1;
-    for (int i = board.data_latency.size() - 16; i < board.data_latency.size(); i++) begin
+    for (int i = board.data_latency.size() - lds; i < board.data_latency.size(); i++) begin
       if (fastest < 0 || board.data_latency[i] < fastest) fastest = board.data_latency[i];
     end
     return fastest;
   endfunction
 
-  task automatic send_reference_flits();
+  task automatic send_reference_flits(int lds = 16);
     int batch [16];
-    for (int ld = 0; ld < 16; ld++) batch[ld] = stim.push_descriptor(4'(ld), 1);
+    for (int ld = 0; ld < lds; ld++) batch[ld] = stim.push_descriptor(4'(ld), 1);
     step(4 * LEAD);
-    for (int ld = 0; ld < 16; ld++) stim.push_flits(batch[ld]);
+    for (int ld = 0; ld < lds; ld++) stim.push_flits(batch[ld]);
     wait_idle();
   endtask
 
@@ -530,6 +533,279 @@ module biotite_ide_tb;
     stream_batches("burst", burst_gap, burst_lds, burst_delay, reference, window, late);
     if (late > 0) board.fail(cycle, $sformatf("burst: %0d data flits waited at egress", late));
     data_spacing = 0;
+  endtask
+
+  // SUSTAINED-RATE LOADS
+  // Cycles of these loads count from the load's first cycle, and a descriptor or flit given a
+  // cycle goes no earlier than that cycle. Egress credits come back every cycle.
+  localparam int LONG_ROWS = 7;
+  localparam int LONG_BATCH [LONG_ROWS] = '{48, 56, 63, 64, 56, 62, 64};
+  localparam int LONG_EPOCH [LONG_ROWS] = '{16, 16, 16, 16, 64, 64, 64};
+  localparam int LONG_LDS [LONG_ROWS] = '{2, 2, 2, 16, 2, 2, 2};
+  localparam int STREAM_LDS = 15;
+  localparam int STREAM_FLITS = 3000;
+  // GHASH takes data flits in 4-cycle slots. A preparation's stop of its input (27 cycles in
+  // the plan) costs 7 slots, and the install's own flit takes one more in the full FIFO.
+  localparam int STREAM_WINDOW_LIMIT = 4032;
+  localparam int PREP_LIMIT = 200;             // cycles a preparation may take
+  localparam int READY_STATUS_READS = 80;
+
+  // Keys LDs 0 to lds-1 with a random counter and sends one reference flit to each of LDs 0 to
+  // reference_lds-1, which takes the switches. With realign set, the rest of that epoch
+  // follows, so every keyed LD starts the load at position 0.
+  task automatic key_with_reference(int lds, int epoch, int reference_lds, bit realign, output longint reference);
+    for (int ld = 0; ld < lds; ld++) void'(stim.install(4'(ld), epoch, {$urandom, $urandom}));
+    wait_idle();
+    step(int'(BUSY_WINDOW));
+    for (int ld = 0; ld < lds; ld++) void'(stim.switch_key(4'(ld)));
+    wait_idle();
+    send_reference_flits(reference_lds);
+    reference = reference_latency(lds);
+    if (realign) begin
+      for (int ld = 0; ld < lds; ld++) begin
+        for (int left = epoch - 1; left > 0; left -= 64) void'(stim.push_batch(4'(ld), left < 64 ? left : 64));
+      end
+      wait_idle(8 * lds * epoch + 4000);
+    end
+  endtask
+
+  // Worst egress time of 1,000 data flits (from flit i to flit i + 1,000) among count flits.
+  function automatic longint worst_window(int first, int count, output int worst_start);
+    longint worst;
+    longint span;
+    worst = 0;
+    worst_start = 0;
+    for (int i = first; i + 1000 < first + count; i++) begin
+      span = board.data_egress_cycle[i + 1000] - board.data_egress_cycle[i];
+      if (span > worst) begin
+        worst = span;
+        worst_start = i - first;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Batch i goes to LD (i mod lds) with its descriptor at cycle 4Bi and its flit j at cycle
+  // 41 + 4(Bi + j). The rate and the late flits are judged as in the workload run.
+  task automatic run_long_row(int batch_flits, int epoch, int lds);
+    string row;
+    longint reference;
+    longint start;
+    longint fastest;
+    longint slowest;
+    longint window;
+    int batches;
+    int total;
+    int first;
+    int late;
+    int first_late;
+    row = $sformatf("long b%0d e%0d n%0d", batch_flits, epoch, lds);
+    if (batch_flits < 1 || batch_flits > 64 || epoch < MIN_EPOCH || epoch > 65535 || lds < 1 || lds > 16) begin
+      board.fail(cycle, {row, ": batch of 1 to 64 flits, epoch of 16 to 65535 and 1 to 16 LDs allowed"});
+      return;
+    end
+    egress_window = MAX_EGRESS_CREDITS;
+    wait_after_reset();
+    key_with_reference(lds, epoch, lds, 1'b1, reference);
+
+    batches = (WINDOW_START + 1000 + batch_flits) / batch_flits;
+    total = batches * batch_flits;
+    first = board.data_checked;
+    start = cycle + 1;
+    for (int i = 0; i < batches; i++) begin
+      void'(stim.push_timed_batch(4'(i % lds), batch_flits, start + 4 * batch_flits * i,
+                                  start + LEAD + 4 * batch_flits * i, FLIT_SPACING));
+    end
+    wait_idle(8 * total + 2000);
+    if (board.data_checked - first != total) begin
+      board.fail(cycle, $sformatf("%s: %0d data flits, expected %0d", row, board.data_checked - first, total));
+      return;
+    end
+
+    fastest = board.data_latency[first];
+    slowest = fastest;
+    for (int i = first; i < first + total; i++) begin
+      if (board.data_latency[i] < fastest) fastest = board.data_latency[i];
+      if (board.data_latency[i] > slowest) slowest = board.data_latency[i];
+    end
+    if (reference < fastest) fastest = reference;
+    late = 0;
+    first_late = -1;
+    for (int i = first; i < first + total; i++) begin
+      if (board.data_latency[i] > fastest + LATE_MARGIN) begin
+        late++;
+        if (first_late < 0) first_late = i - first;
+      end
+    end
+    window = board.data_egress_cycle[first + WINDOW_START + 1000] - board.data_egress_cycle[first + WINDOW_START];
+    $display("%s: %0d batches, latency %0d to %0d cycles against %0d, %0d cycles per 1,000 flits, %0d late flits",
+             row, batches, fastest, slowest, reference, window, late);
+    if (window > 4000) board.fail(cycle, $sformatf("%s: %0d cycles per 1,000 flits, above 4,000", row, window));
+    if (late > 0) begin
+      board.fail(cycle, $sformatf("%s: %0d late flits, the first is flit %0d, latency up to %0d cycles against %0d",
+                                  row, late, first_late, slowest, fastest));
+    end
+  endtask
+
+  // One row from +batch_flits, +epoch and +lds, or with none of them every row after a reset.
+  task automatic run_long();
+    int batch_flits;
+    int epoch;
+    int lds;
+    bit one_row;
+    one_row = 1'b0;
+    if ($value$plusargs("batch_flits=%d", batch_flits)) one_row = 1'b1;
+    else batch_flits = 64;
+    if ($value$plusargs("epoch=%d", epoch)) one_row = 1'b1;
+    else epoch = MIN_EPOCH;
+    if ($value$plusargs("lds=%d", lds)) one_row = 1'b1;
+    else lds = 2;
+    if (one_row) begin
+      run_long_row(batch_flits, epoch, lds);
+      return;
+    end
+    run_limit = SWEEP_CYCLES;
+    for (int row = 0; row < LONG_ROWS; row++) begin
+      if (row > 0) reset_block(8);
+      run_long_row(LONG_BATCH[row], LONG_EPOCH[row], LONG_LDS[row]);
+    end
+  endtask
+
+  // 1-flit batches to LDs 0 to 14 in turn at the sustained rate, with a KEY_INSTALL for the
+  // idle LD 15 after data flit +install_after (300) and its KEY_SWITCH after +switch_after.
+  // The reference flits go to all 16 LDs as in the workload run, and LD 15's is discarded.
+  // The point at which the RTL misses depends on the keystream row of every flit, so this
+  // preamble is part of the load.
+  task automatic run_install_stream();
+    longint reference;
+    longint start;
+    longint window;
+    longint slowest;
+    int install_after;
+    int switch_after;
+    int install_tag;
+    int switch_tag;
+    int first;
+    int worst_start;
+    if (!$value$plusargs("install_after=%d", install_after)) install_after = 300;
+    if (!$value$plusargs("switch_after=%d", switch_after)) switch_after = install_after < 600 ? 600 : install_after + 300;
+    if (install_after < 0 || switch_after <= install_after || switch_after >= STREAM_FLITS) begin
+      board.fail(cycle, $sformatf("install_stream: install after flit %0d and switch after flit %0d, want 0 <= install < switch < %0d",
+                                  install_after, switch_after, STREAM_FLITS));
+      return;
+    end
+    egress_window = MAX_EGRESS_CREDITS;
+    wait_after_reset();
+    key_with_reference(STREAM_LDS, MIN_EPOCH, 16, 1'b0, reference);
+
+    first = board.data_checked;
+    start = cycle + 1;
+    install_tag = -1;
+    switch_tag = -1;
+    for (int i = 0; i < STREAM_FLITS; i++) begin
+      void'(stim.push_timed_batch(4'(i % STREAM_LDS), 1, start + 4 * i, start + LEAD + 4 * i, 0));
+      if (i == install_after) install_tag = stim.install(4'(STREAM_LDS), MIN_EPOCH, {$urandom, $urandom});
+      if (i == switch_after) switch_tag = stim.switch_key(4'(STREAM_LDS));
+    end
+    wait_idle(8 * STREAM_FLITS + 2000);
+    board.expect_status(cycle, install_tag, STATUS_OK, "install_stream: KEY_INSTALL of LD 15");
+    board.expect_status(cycle, switch_tag, STATUS_OK, "install_stream: KEY_SWITCH of LD 15");
+    if (board.data_checked - first != STREAM_FLITS) begin
+      board.fail(cycle, $sformatf("install_stream: %0d data flits, expected %0d", board.data_checked - first, STREAM_FLITS));
+      return;
+    end
+
+    slowest = 0;
+    for (int i = first; i < first + STREAM_FLITS; i++) begin
+      if (board.data_latency[i] > slowest) slowest = board.data_latency[i];
+    end
+    window = worst_window(first, STREAM_FLITS, worst_start);
+    $display("install_stream: install after flit %0d, switch after flit %0d, latency up to %0d cycles against %0d, worst 1,000 flits %0d cycles from flit %0d",
+             install_after, switch_after, slowest, reference, window, worst_start);
+    if (window > STREAM_WINDOW_LIMIT) begin
+      board.fail(cycle, $sformatf("install_stream: 1,000 data flits from flit %0d took %0d cycles, above %0d",
+                                  worst_start, window, STREAM_WINDOW_LIMIT));
+    end
+  endtask
+
+  // A KEY_INSTALL for LD 4 next to two 64-flit batches, and STATUS reads of LD 4 one every 8
+  // cycles ahead of their data. Every read that ran 200 or more cycles after the install must
+  // show set B valid and ready. The install ran before its response left egress. A read ran no
+  // earlier than the cycle after it was sent, and no earlier than its response less the
+  // install's own time from ingress to response, because a STATUS has less to do than a
+  // KEY_INSTALL and nothing else is on egress while the reads are answered.
+  task automatic run_install_ready();
+    longint start;
+    longint install_cycle;
+    longint install_latency;
+    longint executed_after;
+    longint latest_unready;
+    longint latest_unready_answer;
+    longint first_ready;
+    int install_tag;
+    int status_tag [READY_STATUS_READS];
+    int batch [2];
+    int judged;
+    int unready;
+    logic [3:0] set_b;
+    logic [3:0] unready_flags;
+    egress_window = MAX_EGRESS_CREDITS;
+    wait_after_reset();
+    for (int ld = 1; ld <= 2; ld++) void'(stim.install(4'(ld), MIN_EPOCH, {$urandom, $urandom}));
+    wait_idle();
+    step(int'(BUSY_WINDOW));
+    for (int ld = 1; ld <= 2; ld++) void'(stim.switch_key(4'(ld)));
+    wait_idle();
+    for (int ld = 1; ld <= 2; ld++) void'(stim.push_batch(4'(ld), MIN_EPOCH));
+    wait_idle();
+    step(int'(BUSY_WINDOW));
+
+    start = cycle + 1;
+    install_tag = stim.install(4, MIN_EPOCH, {$urandom, $urandom}, start);
+    batch[0] = stim.push_descriptor(1, 64, 0, start + 4);
+    batch[1] = stim.push_descriptor(2, 64, 0, start + 4);
+    for (int k = 0; k < READY_STATUS_READS; k++) status_tag[k] = stim.read_status(4, start + 8 * (k + 1));
+    stim.push_flits(batch[0]);
+    stim.push_flits(batch[1]);
+    wait_idle(6000);
+    board.expect_status(cycle, install_tag, STATUS_OK, "install_ready: KEY_INSTALL of LD 4");
+    if (!board.response_cycle_of_tag.exists(install_tag)) return;
+    install_cycle = board.response_cycle_of_tag[install_tag];
+    install_latency = install_cycle - board.request_cycle_of_tag[install_tag];
+
+    judged = 0;
+    unready = 0;
+    latest_unready = -1;
+    latest_unready_answer = -1;
+    first_ready = -1;
+    foreach (status_tag[k]) begin
+      if (!board.response_of_tag.exists(status_tag[k])) begin
+        board.fail(cycle, $sformatf("install_ready: no response to STATUS %0d", k));
+        continue;
+      end
+      set_b = board.response_of_tag[status_tag[k]][47:44];
+      executed_after = board.request_cycle_of_tag[status_tag[k]] + 1;
+      if (board.response_cycle_of_tag[status_tag[k]] - install_latency > executed_after) begin
+        executed_after = board.response_cycle_of_tag[status_tag[k]] - install_latency;
+      end
+      executed_after -= install_cycle;
+      if (set_b[1:0] == 2'b11 && first_ready < 0) first_ready = board.response_cycle_of_tag[status_tag[k]] - install_cycle;
+      if (executed_after < PREP_LIMIT) continue;
+      judged++;
+      if (set_b[1:0] != 2'b11) begin
+        unready++;
+        latest_unready = executed_after;
+        latest_unready_answer = board.response_cycle_of_tag[status_tag[k]] - install_cycle;
+        unready_flags = set_b;
+      end
+    end
+    $display("install_ready: install answered %0d cycles after it was sent, %0d STATUS reads judged, %0d show set B of LD 4 not ready, the last answered %0d cycles after the install's response, ready first answered after %0d",
+             install_latency, judged, unready, latest_unready_answer, first_ready);
+    if (judged == 0) board.fail(cycle, "install_ready: no STATUS read ran 200 cycles after the install");
+    if (unready > 0) begin
+      board.fail(cycle, $sformatf("install_ready: a STATUS run at least %0d cycles after the install (answered %0d after its response) shows set B of LD 4 valid %0d ready %0d",
+                                  latest_unready, latest_unready_answer, unready_flags[0], unready_flags[1]));
+    end
   endtask
 
   // CONFIGURATION
@@ -1245,6 +1521,7 @@ module biotite_ide_tb;
     lead_overruns = 0;
     hold_idle_inputs = 1'b0;
     last_sent_batch = -1;
+    run_limit = RUN_CYCLES;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed_value)) void'($urandom(seed_value));
     board.verbose = $test$plusargs("verbose");
@@ -1262,6 +1539,14 @@ module biotite_ide_tb;
 
     case (test_name)
       "workload": run_workload();
+      "long":     run_long();
+      "install_stream": run_install_stream();
+      "install_ready":  run_install_ready();
+      "install": begin
+        run_install_stream();
+        reset_block(8);
+        run_install_ready();
+      end
       "config":   run_config();
       "rotation": run_rotation();
       "order":    run_order();

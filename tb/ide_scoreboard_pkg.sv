@@ -87,6 +87,9 @@ package ide_scoreboard_pkg;
     int set_starts_checked;
     int status_seen [16];
     logic [3:0] status_of_tag [int];
+    logic [543:0] response_of_tag [int];
+    longint response_cycle_of_tag [int];   // egress cycle of the response
+    longint request_cycle_of_tag [int];    // ingress cycle of the config flit
     longint data_latency [$];
     longint data_egress_cycle [$];
     int long_epoch_macs;
@@ -479,6 +482,9 @@ package ide_scoreboard_pkg;
 
       expected = response_flit(ld, op, tag, status, 32'(point), payload);
       status_of_tag[int'(tag)] = got_status;
+      response_of_tag[int'(tag)] = flit;
+      response_cycle_of_tag[int'(tag)] = cycle;
+      request_cycle_of_tag[int'(tag)] = item.cycle;
       log($sformatf("response tag=%0d op=%s status=%s", tag, op_name(op), status_name(got_status)), longint'(flit[31:0]));
       if (compare(cycle, {what, $sformatf(" (expected %s, got %s)", status_name(status), status_name(got_status))},
                   expected, flit)) begin

@@ -7,6 +7,7 @@ package ide_stimulus_pkg;
     logic [3:0] ld;
     int flits;
     int gap;                 // cycles after the previous descriptor's transfer
+    longint not_before;      // earliest cycle of the offer
   } descriptor_item_t;
 
   typedef struct {
@@ -56,17 +57,19 @@ package ide_stimulus_pkg;
     endfunction
 
     // BATCHES
-    function int push_descriptor(logic [3:0] ld, int flits, int gap = 0);
+    function int push_descriptor(logic [3:0] ld, int flits, int gap = 0, longint not_before = 0);
       descriptor_item_t item;
       item.ld = ld;
       item.flits = flits;
       item.gap = gap;
+      item.not_before = not_before;
       descriptor_program.push_back(item);
       batch_flits.push_back(flits);
       return batch_flits.size() - 1;
     endfunction
 
-    function void push_flits(int batch, int first = 0, int count = -1);
+    // With not_before set, flit i of the batch goes no earlier than not_before + spacing * (i - first).
+    function void push_flits(int batch, int first = 0, int count = -1, longint not_before = 0, int spacing = 0);
       ingress_item_t item;
       if (count < 0) count = batch_flits[batch] - first;
       for (int i = first; i < first + count; i++) begin
@@ -75,7 +78,7 @@ package ide_stimulus_pkg;
         item.is_data = 1'b1;
         item.batch = batch;
         item.last_of_batch = i == batch_flits[batch] - 1;
-        item.not_before = 0;
+        item.not_before = not_before > 0 ? not_before + longint'(spacing * (i - first)) : 0;
         ingress_program.push_back(item);
       end
     endfunction
@@ -84,6 +87,13 @@ package ide_stimulus_pkg;
       int batch;
       batch = push_descriptor(ld, flits, gap);
       push_flits(batch);
+      return batch;
+    endfunction
+
+    function int push_timed_batch(logic [3:0] ld, int flits, longint descriptor_at, longint first_flit_at, int spacing);
+      int batch;
+      batch = push_descriptor(ld, flits, 0, descriptor_at);
+      push_flits(batch, 0, -1, first_flit_at, spacing);
       return batch;
     endfunction
 
@@ -108,6 +118,9 @@ package ide_stimulus_pkg;
         tag = tag_counter;
       end
       board.status_of_tag.delete(tag);
+      board.response_of_tag.delete(tag);
+      board.response_cycle_of_tag.delete(tag);
+      board.request_cycle_of_tag.delete(tag);
       return 8'(tag);
     endfunction
 
@@ -137,8 +150,8 @@ package ide_stimulus_pkg;
       return push_config(config_flit(KIND_CONFIG, ld, OP_KEY_SWITCH, next_tag(tag), 512'(random_bits())));
     endfunction
 
-    function int read_status(logic [3:0] ld);
-      return push_config(config_flit(KIND_CONFIG, ld, OP_STATUS, next_tag(), 512'(random_bits())));
+    function int read_status(logic [3:0] ld, longint not_before = 0);
+      return push_config(config_flit(KIND_CONFIG, ld, OP_STATUS, next_tag(), 512'(random_bits())), not_before);
     endfunction
 
     function int bad_op(logic [1:0] kind, logic [3:0] op);
