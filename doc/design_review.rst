@@ -293,14 +293,43 @@ Found by the bench after the reviews
    * - B1
      - Sixteen LDs at epoch length 16, 1-flit batches with an LD change at every batch, data
        flits one every 4 cycles and the descriptors offered 3 cycles apart, so the arbiter runs
-       ahead of its lead. The two lane credits come back 8 cycles after issue when a job waits
-       a cycle for a ring port, which holds the data jobs at one every 4 cycles, and a key job
-       issues only when the data register is empty. A tag-mask job waits about 2,000 cycles,
-       and the epoch ends wait for their masks: 4,292 cycles per 1,000 flits and 303 late
-       flits. Finding 1's spare lane slots assume a credit loop that keeps up.
+       ahead of its lead. The two lane credits came back 7 or 8 cycles after issue, which held
+       the jobs at one every 4 cycles, and a key job issued only when the data register was
+       empty. A tag-mask job waited about 2,000 cycles and the epoch ends waited for their
+       masks: 4,292 cycles per 1,000 flits and 303 late flits.
      - high
-     - Open. The spare slots come back with a shorter credit loop or a third lane credit (a
-       deeper lane input queue), not with a priority for the key job alone: one for a key job
-       that has waited 16 cycles, tried on a scratch copy of the RTL, still needs 4,288 cycles
-       per 1,000 flits.
-     - open: ``make throughput-checks`` fails
+     - Fixed. The job generator uses a lane credit in the cycle it returns (a 6-cycle loop, so
+       two credits carry the ring's two jobs every 7 cycles), and a mask goes ahead of any data
+       job that is more than 10 flits ahead of egress. Now 4,000 and no late flit.
+     - ``make throughput-checks``
+   * - B2
+     - Batches of 56 to 64 flits at the sustained rate, one flit every 4 cycles, 2 or 16 LDs in
+       turn. A batch entered stage A only with all its keystream rows reserved in the 64-row
+       ring, so a 64-flit batch waited until the one before it had left egress (its first flit
+       left 30 cycles after it arrived), and a mask waited 150 to 167 cycles behind the data
+       jobs of a long batch: up to 5,644 cycles per 1,000 flits with E = 16, 4,448 with E = 64.
+     - high
+     - Fixed. A batch enters stage A with its worst-case segment count free in the egress
+       segment queue and in a new four-entry job queue, so the scheduler never stops inside a
+       batch and a config flit at the ingress head cannot wait for it. Each data job waits in
+       the job generator for its own keystream row. Masks take priority as in B1. Every row
+       now gives 4,000 with no late flit.
+     - sign-off bench ``+test=long`` (seven rows)
+   * - B3
+     - A ``KEY_INSTALL`` inside the sustained load of 1-flit batches on 15 LDs. The
+       preparation's stop of GHASH leaves the block 27 cycles behind for good, the ingress FIFO
+       stays full and the scheduler always holds a segment, so a mask waited 1,898 cycles and
+       the epoch ends behind it waited: the worst 1,000 flits took 4,295 cycles.
+     - high
+     - Fixed with B1 and B2. The worst 1,000 flits now take 4,032 cycles at every install point
+       tried: 4,000, seven GHASH slots for the 27-cycle stop and one for the install's own flit
+       (see Budgets, Throughput, in the plan).
+     - sign-off bench ``+test=install``
+   * - B4
+     - A ``KEY_INSTALL`` next to two 64-flit batches. A preparation's jobs took only the stage
+       A and lane slots that no data segment wanted, so the set stayed not ready for about 270
+       cycles, against under 200 in the interface note.
+     - medium
+     - Fixed. A preparation's jobs go ahead of segments at stage A and ahead of every data job
+       at the lanes. The set is ready about 60 cycles after the install.
+     - sign-off bench ``+test=install``

@@ -33,7 +33,8 @@ those frozen at RTL freeze, and each is also a bound on the level's die area (to
 lane 11,620 um2, GHASH 14,370 um2).
 
 There is one clock, ``clk``, at every level, and two modes: ``func`` (943 ps, ``scan_en``
-held at 0) and ``shift`` (10 ns, ``scan_en`` held at 1). The reset ``rst_n`` is asynchronous
+held at 0) and ``shift`` (10 ns, in which ``scan_en`` is timed from its port to every
+scan enable and clock-gate test enable). The reset ``rst_n`` is asynchronous
 at the top and passes the ``reset_sync`` two-flop synchronizer. Every other flop has a
 synchronous reset, because the kit's scan flops have no asynchronous one.
 
@@ -49,8 +50,10 @@ the back end (the two keystream buffers, XOR, egress register, MAC and response 
 - Scheduler. It splits each batch at MAC epoch boundaries into segments, advances the
   context's counters once a segment, and hands each segment to the job generator and to the
   egress side.
-- Job generator. It turns every flit of a segment into one lane job, and adds the hash key and
-  tag mask jobs in slots that no data job wants.
+- Job generator. It queues up to four segments behind the one it is working on and turns
+  every flit of a segment into one lane job. A data job waits until its keystream row is free.
+  The hash key and tag mask jobs go ahead of any data job that is not urgent (see Job
+  priority).
 - Broadcast. A job is 400 bits (256-bit key, 128-bit counter block, 16-bit tag), sent in two
   beats on a 200-bit bus, registered at the scheduler and once in the band. Every lane takes
   the same words and adds its ``lane_id`` to the block counter.
@@ -150,7 +153,7 @@ the active set and the switch-pending flag. All are cleared by reset.
   masks made belong to epochs ``c - u`` to ``c - u + m - 1``. While ``m < 2``, a mask job for
   epoch ``c - u + m`` is wanted, unless that counter lies beyond ``c + 1`` or past
   ``2^64 - 1``. It passes the scheduler's stages like a segment, so its key and counter reads
-  are ordered with the segments' writes, and takes a lane slot that no data job wants. ``m``
+  are ordered with the segments' writes, and takes a stage A slot that no segment wants. ``m``
   counts up at issue. A job never waits for a MAC that waits for it, because the oldest
   epoch's mask is always made first.
 - When a MAC returns from GHASH, its epoch's mask-ready flag is cleared and ``u`` and ``m``
@@ -178,11 +181,18 @@ Top details
 - Every data flit, a discarded one too, takes a keystream row number, so the egress side
   counts rows by itself. The keystream buffers have no read register: a row is read as soon
   as it is present, and the macro holds it on its outputs.
-- A batch enters stage A only when its keystream rows and its worst-case count of egress
-  queue entries are reserved. Without this, a config flit at the head of the ingress FIFO
-  waiting for a batch boundary and a scheduler stopped inside a batch for rows, which free
-  only when flits behind the config leave, would wait for each other. The cost is a bubble of
-  about 26 cycles between back-to-back 64-flit batches.
+- A batch enters stage A only when its worst-case count of segments (one, plus one for each
+  started group of 16 flits after the first) is free both in the egress segment queue and in the job
+  generator's queue, so the scheduler never stops inside a batch. Without this, a config flit
+  at the head of the ingress FIFO waiting for a batch boundary and a scheduler stopped inside
+  a batch for a resource that frees only when flits behind the config leave would wait for
+  each other. Keystream rows are not reserved by the scheduler: each data job waits in the job
+  generator until the flit 64 places before it has left egress. The job generator's four queue
+  entries and its data register hold a 64-flit batch's five segments, so back-to-back 64-flit
+  batches follow each other without a bubble.
+- Flit sequence numbers in the scheduler and the job generator are 10 bits wide. Flits
+  scheduled and not yet left egress are at most the segment queue's 12 segments of 64 flits,
+  so the job generator's row check never wraps.
 - The egress side keeps a segment queue of 12 entries and a MAC queue of 6.
 - Signals between the front end and the back end leave from registers, because the two are
   about 250 um apart. The segment queue entry leaves stage D through a register and reaches
@@ -204,7 +214,8 @@ Top details
 - Job tags: a data job carries its keystream row in ``[5:0]``. A key job carries ``[15] = 1``,
   ``[14]`` mask, ``[7]`` preparation, ``[6]`` parity and ``[4:0]`` context.
 - The ports open 16 cycles after the internal reset ends, so the first credit reaches the pin
-  18 or 19 cycles after ``rst_n`` rises.
+  in cycle 19 after ``rst_n`` rises, or cycle 20 when the synchronizer takes the rise a cycle
+  late.
 - Counting the RTL's registers from the descriptor's transfer to the KSB write gives 26
   cycles on an idle block, against the 41-cycle lead. The bench's workload run, which sends
   every first flit exactly 41 cycles after its descriptor, has no late flit.
@@ -258,11 +269,38 @@ egress             4 flits                                  1, plus 1/E MAC flit
 =================  =======================================  ====================================
 
 At E = 16 and 4 units the masks use 0.0625 of the 0.14 spare lane slots, which leaves room
-for the three preparation jobs of a key install. GHASH has no spare slot, so its fold, the
-length block, context changes and same-context segments are free of bubbles. A hash key job
-takes five multiplies over 15 cycles for ``H^2`` to ``H^5`` and ``L * H``, and with the
-drain of the flit in flight it stops the GHASH input for up to about 25 cycles. This happens
-only during a preparation.
+for the three preparation jobs of a key install. The lanes reach that capacity only if their
+credit loop keeps up. A lane returns its credit the cycle after a job enters its ring, and
+the job generator issues in the cycle the credit arrives, so a credit comes back 6 cycles
+after its job was issued, or 7 when the job waits a cycle for a ring port. Two credits then
+carry two jobs every 7 cycles, which is the ring's own rate.
+
+GHASH has no spare slot, so its fold, the length block, context changes and same-context
+segments are free of bubbles. A hash key job takes five multiplies over 15 cycles for ``H^2``
+to ``H^5`` and ``L * H``. With the drain of the flit in flight and the merges of the two
+masks, a preparation stops the GHASH input for about 27 cycles in all, in stops of up to 19
+cycles. Under the sustained load every later flit stays that much later until the load
+pauses, because GHASH cannot catch up. This happens only during a preparation.
+
+Job priority
+~~~~~~~~~~~~
+
+A data job is urgent while its flit is fewer than 10 flits ahead of the oldest flit that has
+not left egress. Its keystream takes about 24 cycles from issue to the KSB write, so 10 flits
+(40 cycles at the sustained rate) leave room for a key job or two ahead of it. The job
+generator issues, in this order:
+
+1. a hash key or tag mask job of a preparation;
+2. an urgent data job;
+3. any other hash key or tag mask job;
+4. any other data job whose keystream row is free.
+
+A data job runs ahead of its flit at the lanes' spare rate until it is 64 flits ahead, so a
+mask waits behind urgent data jobs only while the scheduler has no later segment, which
+leaves lane slots free. Stage A of the scheduler likewise takes a preparation's jobs ahead of
+segments, and other masks in slots that no segment wants. A preparation therefore takes
+about 60 cycles from its config flit's execution under every load the bench runs, below the
+200 cycles that the interface note allows.
 
 Keystream latency
 ~~~~~~~~~~~~~~~~~

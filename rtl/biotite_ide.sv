@@ -314,9 +314,11 @@ module biotite_ide (
   logic [63:0]  job_counter;
   logic         seg_load;
   logic [17:0]  seg_block;
-  logic [5:0]   seg_row;
+  logic [9:0]   seg_sequence;
   logic [6:0]   seg_flits;
   logic         seg_accept;
+  logic         seg_done;
+  logic         row_freed;
   logic         key_load;
   logic         key_mask;
   logic         key_parity;
@@ -369,9 +371,11 @@ module biotite_ide (
     .job_counter           (job_counter),
     .seg_load              (seg_load),
     .seg_block             (seg_block),
-    .seg_row               (seg_row),
+    .seg_sequence          (seg_sequence),
     .seg_flits             (seg_flits),
     .seg_accept            (seg_accept),
+    .seg_done              (seg_done),
+    .row_freed             (row_freed),
     .key_load              (key_load),
     .key_mask              (key_mask),
     .key_ctx               (key_ctx),
@@ -427,9 +431,11 @@ module biotite_ide (
     .job_counter (job_counter),
     .seg_load    (seg_load),
     .seg_block   (seg_block),
-    .seg_row     (seg_row),
+    .seg_sequence (seg_sequence),
     .seg_flits   (seg_flits),
     .seg_accept  (seg_accept),
+    .seg_done    (seg_done),
+    .row_freed   (row_freed),
     .key_load    (key_load),
     .key_mask    (key_mask),
     .key_ctx     (key_ctx),

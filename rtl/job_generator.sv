@@ -12,9 +12,11 @@ module job_generator (
   // DATA SEGMENT
   input  logic         seg_load,
   input  logic [17:0]  seg_block,      // block counter of its first flit, 2 + 4 * position
-  input  logic [5:0]   seg_row,
+  input  logic [9:0]   seg_sequence,   // flit sequence number of its first flit
   input  logic [6:0]   seg_flits,
   output logic         seg_accept,     // a segment can load this cycle
+  output logic         seg_done,       // a segment's last job was issued
+  input  logic         row_freed,      // a data flit left egress, so its row is free
 
   // HASH KEY OR TAG MASK
   input  logic         key_load,
@@ -37,27 +39,124 @@ module job_generator (
   output logic [15:0]  length_head
 );
 
-  // DATA SEGMENT REGISTER
+  // SEGMENT QUEUE
+  // The scheduler reserves an entry for every segment of a batch before the batch starts, so
+  // it never waits inside a batch for a job that waits for a keystream row. A config flit at
+  // the ingress head waits for a batch boundary, and rows free only as flits leave egress.
+  localparam int QUEUE_DEPTH = 4;
+
   logic         data_valid;
+  logic         data_finish;
+  logic         data_open;        // the data register can load this cycle
+  logic         load_queue;
+  logic         load_direct;
+  logic         queue_push;
+  logic [2:0]   queue_count;
+  logic [1:0]   queue_write;
+  logic [1:0]   queue_read;
+  logic [255:0] entry_key [QUEUE_DEPTH];
+  logic [31:0]  entry_fixed [QUEUE_DEPTH];
+  logic [63:0]  entry_counter [QUEUE_DEPTH];
+  logic [17:0]  entry_block [QUEUE_DEPTH];
+  logic [9:0]   entry_sequence [QUEUE_DEPTH];
+  logic [6:0]   entry_flits [QUEUE_DEPTH];
+
+  assign data_open = !data_valid || data_finish;
+  assign load_queue = data_open && queue_count != 3'd0;
+  assign load_direct = data_open && queue_count == 3'd0 && seg_load;
+  assign queue_push = seg_load && !load_direct;
+  assign seg_accept = queue_count != 3'(QUEUE_DEPTH);
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write == e),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] key_q;
+    logic [31:0]  fixed_q;
+    logic [63:0]  counter_q;
+    logic [17:0]  block_q;
+    logic [9:0]   sequence_q;
+    logic [6:0]   flits_q;
+
+    always_ff @(posedge entry_clk) begin
+      key_q <= job_key;
+      fixed_q <= job_fixed;
+      counter_q <= job_counter;
+      block_q <= seg_block;
+      sequence_q <= seg_sequence;
+      flits_q <= seg_flits;
+    end
+
+    assign entry_key[e] = key_q;
+    assign entry_fixed[e] = fixed_q;
+    assign entry_counter[e] = counter_q;
+    assign entry_block[e] = block_q;
+    assign entry_sequence[e] = sequence_q;
+    assign entry_flits[e] = flits_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_count <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(load_queue);
+      queue_write <= queue_write + 2'(queue_push);
+      queue_read <= queue_read + 2'(load_queue);
+    end
+  end
+
+  // DATA SEGMENT REGISTER
   logic [255:0] data_key;
   logic [31:0]  data_fixed;
   logic [63:0]  data_counter;
   logic [17:0]  data_block;
-  logic [5:0]   data_row;
+  logic [9:0]   data_sequence;
   logic [6:0]   data_left;
   logic         data_clk;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (seg_load),
+    .enable      (load_queue || load_direct),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    data_key <= job_key;
-    data_fixed <= job_fixed;
-    data_counter <= job_counter;
+    data_key <= load_queue ? entry_key[queue_read] : job_key;
+    data_fixed <= load_queue ? entry_fixed[queue_read] : job_fixed;
+    data_counter <= load_queue ? entry_counter[queue_read] : job_counter;
+  end
+
+  // KEYSTREAM ROWS
+  // A data job waits until its row's last flit has left egress. Flits scheduled and not yet
+  // retired are at most the egress segment queue's 12 segments of 64, so ten bits never wrap.
+  // A data job is urgent while its flit is fewer than 10 flits ahead of egress. Its keystream
+  // takes about 24 cycles to land, so 10 flits (40 cycles at the sustained rate) leave room
+  // for a mask or two before it.
+  localparam logic [9:0] URGENT_ROWS = 10'd10;
+
+  logic [9:0] rows_retired;
+  logic [9:0] rows_ahead;
+  logic       row_ready;
+
+  assign rows_ahead = data_sequence - rows_retired;
+  assign row_ready = rows_ahead < 10'd64;
+  assign data_urgent = rows_ahead < URGENT_ROWS;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rows_retired <= '0;
+    end else begin
+      rows_retired <= rows_retired + 10'(row_freed);
+    end
   end
 
   // KEY JOB REGISTER
@@ -93,21 +192,32 @@ module job_generator (
   assign key_busy = key_valid;
 
   // ISSUE
-  // Data jobs have the lanes first; a key job takes a slot only when no segment is waiting.
+  // An urgent data job goes first. Otherwise a hash key or tag mask goes first, so that masks
+  // get slots however far the scheduler runs ahead, and a preparation's jobs always go first,
+  // so that it ends in bounded time. A credit returned in this cycle is used at once: with
+  // two credits and a loop a cycle longer, the lanes take no more than one job every 4
+  // cycles, which leaves no slot for masks.
   logic       second;           // the second beat goes out this cycle
   logic       second_key;       // and it belongs to the key job
   logic [1:0] lane_credits;
   logic [2:0] key_credits;
+  logic       lane_free;
+  logic       data_ready;
+  logic       data_urgent;
+  logic       key_ready;
+  logic       key_first;
   logic       issue_data;
   logic       issue_key;
   logic       issue;
-  logic       data_finish;
 
-  assign issue_data = data_valid && !second && lane_credits != 2'd0;
-  assign issue_key = key_valid && !data_valid && !second && lane_credits != 2'd0 && key_credits != 3'd0;
+  assign lane_free = lane_credits != 2'd0 || job_credit;
+  assign data_ready = data_valid && row_ready;
+  assign key_ready = key_valid && key_credits != 3'd0;
+  assign key_first = key_ready && (key_in_prep || !data_ready || !data_urgent);
+  assign issue_key = key_first && !second && lane_free;
+  assign issue_data = data_ready && !key_first && !second && lane_free;
   assign issue = issue_data || issue_key;
   assign data_finish = second && !second_key && data_left == 7'd1;
-  assign seg_accept = !data_valid || data_finish;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -115,10 +225,11 @@ module job_generator (
       key_valid <= 1'b0;
       second <= 1'b0;
       second_key <= 1'b0;
+      seg_done <= 1'b0;
       lane_credits <= 2'd2;
       key_credits <= 3'd4;
     end else begin
-      if (seg_load) begin
+      if (load_queue || load_direct) begin
         data_valid <= 1'b1;
       end else if (data_finish) begin
         data_valid <= 1'b0;
@@ -130,19 +241,20 @@ module job_generator (
       end
       second <= issue;
       second_key <= issue_key;
+      seg_done <= data_finish;
       lane_credits <= lane_credits + 2'(job_credit) - 2'(issue);
       key_credits <= key_credits + 3'(hk_credit) - 3'(issue_key);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (seg_load) begin
-      data_block <= seg_block;
-      data_row <= seg_row;
-      data_left <= seg_flits;
+    if (load_queue || load_direct) begin
+      data_block <= load_queue ? entry_block[queue_read] : seg_block;
+      data_sequence <= load_queue ? entry_sequence[queue_read] : seg_sequence;
+      data_left <= load_queue ? entry_flits[queue_read] : seg_flits;
     end else if (second && !second_key) begin
       data_block <= data_block + 18'd4;
-      data_row <= data_row + 6'd1;
+      data_sequence <= data_sequence + 10'd1;
       data_left <= data_left - 7'd1;
     end
   end
@@ -156,7 +268,7 @@ module job_generator (
   logic [199:0] beat;
   logic         beat_clk;
 
-  assign data_tag = {10'd0, data_row};
+  assign data_tag = {10'd0, data_sequence[5:0]};
   assign data_block_word = {data_fixed, data_counter, 14'd0, data_block};
   assign key_tag = {1'b1, key_is_mask, 6'd0, key_in_prep, key_slot, 1'b0, key_context};
   assign key_block_word = key_is_mask ? {key_fixed, key_counter, 32'd1} : 128'd0;
@@ -233,6 +345,7 @@ module job_generator (
 
   no_seg_overrun: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(seg_load && !seg_accept));
   no_key_overrun: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(key_load && key_valid));
+  row_free_at_issue: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(issue_data && rows_ahead >= 10'd64));
   lane_credit_bound: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(job_credit && lane_credits == 2'd2));
 `endif
 

@@ -55,9 +55,11 @@ module scheduler (
   output logic [63:0]  job_counter,
   output logic         seg_load,
   output logic [17:0]  seg_block,
-  output logic [5:0]   seg_row,
+  output logic [9:0]   seg_sequence,
   output logic [6:0]   seg_flits,
   input  logic         seg_accept,
+  input  logic         seg_done,
+  output logic         row_freed,
   output logic         key_load,
   output logic         key_mask,
   output logic [4:0]   key_ctx,
@@ -100,12 +102,13 @@ module scheduler (
   localparam logic [1:0] KIND_DISCARD = 2'd1;
   localparam logic [1:0] KIND_KEY = 2'd2;
   localparam logic [4:0] SEGMENT_ENTRIES = 5'd12;   // depth of segment_queue
+  localparam logic [2:0] JOB_ENTRIES = 3'd5;        // job generator's queue and data register
 
   // BATCH REGISTER
   logic       batch_valid;
   logic [3:0] batch_ld;
   logic [6:0] batch_remain;
-  logic [5:0] batch_row;
+  logic [9:0] batch_row;
   logic [2:0] batch_segments;   // egress queue entries still reserved for the batch
   logic       batch_restart;    // its segment was dropped at C for a switch
   logic       batch_busy;       // its segment is in B or C
@@ -115,7 +118,7 @@ module scheduler (
   logic [1:0] b_kind;
   logic [4:0] b_ctx;
   logic [6:0] b_remain;
-  logic [5:0] b_row;
+  logic [9:0] b_row;
   logic [2:0] b_segments;
   logic       b_owns;           // the batch register waits for this segment
   logic       b_switch_check;
@@ -127,7 +130,7 @@ module scheduler (
   logic [1:0]  c_kind;
   logic [4:0]  c_ctx;
   logic [6:0]  c_remain;
-  logic [5:0]  c_row;
+  logic [9:0]  c_row;
   logic [2:0]  c_segments;
   logic        c_owns;
   logic        c_switch_check;
@@ -142,7 +145,7 @@ module scheduler (
   logic        c_whole;         // the rest of the batch reaches the epoch end from any position
   logic [15:0] c_threshold;     // otherwise the position from which it does
   logic [5:0]  c_end_index;     // epoch length minus one, low bits
-  logic [5:0]  c_row_end;       // row plus epoch length, low bits
+  logic [9:0]  c_row_end;       // row plus epoch length, low bits
 
   logic        d_valid;
   logic [4:0]  d_ctx;
@@ -159,12 +162,13 @@ module scheduler (
   logic [15:0] forward_position;
 
   // RESERVATIONS
-  // A batch starts only when its keystream rows and its worst-case count of egress queue
-  // entries are free, so it never waits inside on the egress side. A config flit at the
-  // ingress head waits for a batch boundary, and a wait there could not end.
-  logic [6:0] ring_used;
+  // A batch starts only when its worst-case count of egress queue entries and of job
+  // generator entries is free, so it never waits inside. A config flit at the ingress head
+  // waits for a batch boundary, and a wait inside a batch could not end. Keystream rows are
+  // taken by each job in the job generator.
   logic [4:0] segment_credits;
-  logic [5:0] sequence_next;
+  logic [2:0] job_credits;
+  logic [9:0] sequence_next;
   logic [6:0] new_flits;
   logic [2:0] new_segments;
   logic       take;
@@ -172,14 +176,14 @@ module scheduler (
   assign new_flits = {1'b0, desc_flits} + 7'd1;
   assign new_segments = 3'd1 + 3'(({1'b0, desc_flits} + 7'd15) >> 4);
   assign take = !batch_valid && desc_valid && !cfg_request
-                && {1'b0, ring_used} + {1'b0, new_flits} <= 8'd64
-                && segment_credits >= {2'd0, new_segments};
+                && segment_credits >= {2'd0, new_segments}
+                && job_credits >= new_segments;
   assign desc_pop = take;
 
   // STAGE A
   logic [3:0] a_ld;
   logic [6:0] a_remain;
-  logic [5:0] a_row;
+  logic [9:0] a_row;
   logic [2:0] a_segments;
   logic       a_restart;
   logic       a_present;
@@ -197,6 +201,7 @@ module scheduler (
   logic       pipe_free;
   logic       data_issue;
   logic       key_issue;
+  logic       key_open;
   logic       key_from_prep;
   logic [4:0] key_request_ctx;
   logic       c_done;
@@ -225,9 +230,10 @@ module scheduler (
   assign a_release = a_discard || (a_remain == 7'd1 && !a_switch_check);
 
   assign pipe_free = !b_valid && (!c_valid || c_clear) && !cfg_active;
-  assign data_issue = a_present && pipe_free && !a_wait;
+  assign data_issue = a_present && pipe_free && !a_wait && !(key_open && prep_valid);
 
-  // Hash key and mask jobs take the stage A slots that no segment wants, one at a time.
+  // Hash key and mask jobs take stage A one at a time. A preparation's jobs go ahead of
+  // segments, and masks take the slots that no segment wants.
   logic [4:0] mask_ctx;
 
   always_comb begin
@@ -241,8 +247,8 @@ module scheduler (
 
   assign key_from_prep = prep_valid;
   assign key_request_ctx = key_from_prep ? prep_ctx : mask_ctx;
-  assign key_issue = !data_issue && pipe_free && !cfg_request && (prep_valid || mask_due != 32'd0)
-                     && !key_busy && !(c_valid && c_kind == KIND_KEY);
+  assign key_open = pipe_free && !cfg_request && !key_busy && !(c_valid && c_kind == KIND_KEY);
+  assign key_issue = key_open && (prep_valid || (mask_due != 32'd0 && !data_issue));
 
   assign swap = data_issue && a_swap;
   assign swap_ld = a_ld;
@@ -306,7 +312,7 @@ module scheduler (
   assign job_counter = c_kind == KIND_KEY ? key_counter : counter_in;
   assign seg_load = c_done && encrypt;
   assign seg_block = {position_in, 2'b10};
-  assign seg_row = c_row;
+  assign seg_sequence = c_row;
   assign seg_flits = flits;
   assign key_load = c_valid && c_kind == KIND_KEY;
   assign key_mask = c_key_mask;
@@ -464,7 +470,7 @@ module scheduler (
       c_whole <= {9'd0, b_remain} >= key_read_data[47:32];
       c_threshold <= key_read_data[47:32] - {9'd0, b_remain};
       c_end_index <= key_read_data[37:32] - 6'd1;
-      c_row_end <= b_row + key_read_data[37:32];
+      c_row_end <= b_row + key_read_data[41:32];
     end
   end
 
@@ -530,7 +536,7 @@ module scheduler (
       batch_segments <= new_segments;
     end else if (c_done && c_owns && !drop) begin
       batch_remain <= c_remain - flits;
-      batch_row <= ends ? c_row_end - position_in[5:0] : c_row + 6'(c_remain);
+      batch_row <= ends ? c_row_end - position_in[9:0] : c_row + 10'(c_remain);
       batch_segments <= segments_left;
     end
   end
@@ -540,8 +546,8 @@ module scheduler (
   // early terms does not wait for stage C.
   logic [4:0] credits_kept;
   logic       batch_step;       // a batch's last segment left stage C in the last cycle
-  logic       row_freed;
   logic       entry_freed;
+  logic [2:0] jobs_kept;
 
   // The egress side reports from the back end, so its reports are registered again here and
   // count two cycles after the flit left.
@@ -557,18 +563,21 @@ module scheduler (
 
   assign credits_kept = segment_credits - (take ? {2'd0, new_segments} : 5'd0) + 5'(entry_freed);
 
+  // A discarded segment needs no job, so its job entry returns at once.
+  assign jobs_kept = job_credits - (take ? new_segments : 3'd0) + 3'(seg_done) + 3'(push_now && discard_out);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ring_used <= '0;
       segment_credits <= SEGMENT_ENTRIES;
+      job_credits <= JOB_ENTRIES;
       sequence_next <= '0;
       batches_done <= '0;
       batch_step <= 1'b0;
     end else begin
-      ring_used <= ring_used + (take ? new_flits : 7'd0) - 7'(row_freed);
       segment_credits <= push_now && batch_last ? credits_kept + {2'd0, segments_left} : credits_kept;
+      job_credits <= push_now && batch_last ? jobs_kept + segments_left : jobs_kept;
       if (take) begin
-        sequence_next <= sequence_next + desc_flits + 6'd1;
+        sequence_next <= sequence_next + 10'(new_flits);
       end
       // A config reads the count two cycles after stage C at the earliest, so it steps a cycle
       // late and stage C's result drives one flop instead of the 32-bit enable.
@@ -597,7 +606,8 @@ module scheduler (
   config_quiet: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(cfg_active && !cfg_drained));
   position_in_epoch: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(c_valid && encrypt && position_in >= c_length));
   count_before_config: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(batch_step && cfg_active));
-  ring_bound: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) ring_used <= 7'd64);
+  job_credit_bound: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) job_credits <= JOB_ENTRIES);
+  no_job_stall: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(c_valid && encrypt && !seg_accept));
 `endif
 
 endmodule
