@@ -107,11 +107,14 @@ ports                               direction  base (max)   ``north`` (max)  E15
 ``desc_valid``, ``desc_ld``,        in         380 ps       380 ps           +166.1 ps
 ``desc_flits``
 ``desc_ready``                      out        375 ps       375 ps           +329.7 ps
-``scan_en``, ``scan_in``            in         380 ps       380 ps
+``scan_in``                         in         380 ps       380 ps
 ``scan_out``                        out        375 ps       375 ps
 ==================================  =========  ===========  ===============  ==========================
 
-Every minimum delay is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
+Every minimum delay is 0. ``scan_en`` is held low in the functional mode and has no budget
+there. It changes between shift and capture at the shift clock, so the shift mode times it
+from its port to every scan enable and clock-gate test enable, with 2 ns of the 10 ns period
+outside the block and a minimum of 0, in both revisions. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 5 fF.
 The uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates both ways (10% on the
 SRAMs, which have a typical view only).
 
@@ -119,10 +122,11 @@ Power
 -----
 
 The supplies are ``VDD`` (0.7 V nominal) and ``VSS``. The top's grid runs M1 and M2 rails, M5, M6 and M7
-straps, and an M8 and M9 mesh at an 8 um pitch, 1.6 um wide; the block pins are the M9 straps,
-51 for VDD and 52 for VSS, the height of the die. The plan feeds them from bumps on a 50 um
-array of 16 um pads for each rail, the two arrays offset by half a pitch; the 210 VDD and 288
-VSS source points are in signoff/biotite_ide.sources.toml.
+straps, and a mesh of M8 straps 2.0 um wide on a 6.0 um pitch and M9 straps 1.6 um wide on an
+8.0 um pitch; the block pins are the M9 straps, 51 for VDD and 52 for VSS, the height of the
+die. The plan feeds them from bumps on a 50 um array of 16 um pads for each rail, the two
+arrays offset by half a pitch; the 210 VDD and 288 VSS source points are in
+signoff/biotite_ide.sources.toml.
 
 The 2.5% static drop limit of each rail is shared as 1.8% at the top and 0.7% in each
 partition. Fed at the bumps, E15 reads 1.39% on VDD (worst at the register file
@@ -138,7 +142,7 @@ Reset
 ``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer; every other flop has
 a synchronous reset. It must be low for at least 8 cycles with the clock running. After it
 rises the block returns no ingress credit and counts no egress credit for 16 cycles (the quiet
-time), and its own reset ends at most 3 cycles after ``rst_n`` rises. The interface note gives
+time), and its own reset has ended by cycle 3 after ``rst_n`` rises. The interface note gives
 the details.
 
 Scan

@@ -49,7 +49,10 @@ Reset
 -----
 
 ``rst_n`` is asynchronous. It enters a two-flop synchronizer, and every other flop of the
-block, the partitions included, has a synchronous reset from it.
+block, the partitions included, has a synchronous reset from it. Cycle n after an edge of
+``rst_n`` begins at the n-th rising edge of ``clk`` after it. The block's cycles below hold
+when the synchronizer takes the edge at the first rising edge. An edge of ``rst_n`` close to
+a rising edge may be taken at the next one instead, which delays them by a cycle.
 
 - The minimum reset is ``rst_n`` low for 8 cycles of ``clk`` with the clock running. This
   clears the synchronizer (2 cycles), the partitions' reset registers (1 cycle) and leaves
@@ -60,14 +63,15 @@ block, the partitions included, has a synchronous reset from it.
   the memories are never read for an invalid context.
 - While the block is in reset, ``desc_ready``, ``ing_credit`` and ``egr_valid`` are low. The
   egress side takes the reset from a register of its own, a cycle after the rest of the top
-  (as the partitions do), so ``egr_valid`` is low from the fourth cycle after ``rst_n`` falls.
+  (as the partitions do). ``desc_ready`` and ``ing_credit`` are low from cycle 3 after
+  ``rst_n`` falls, and ``egr_valid`` from cycle 4.
 - Quiet time. After ``rst_n`` rises, the block returns no ingress credit and holds
   ``desc_ready`` low for at least 16 cycles. The receiver on egress must not return an egress
-  credit before 16 cycles after ``rst_n`` rises, and the arbiter must be out of reset by then.
-  The block's own reset ends at most 3 cycles after ``rst_n`` rises, so every egress credit
+  credit before cycle 16 after ``rst_n`` rises, and the arbiter must be out of reset by then.
+  The block's own reset has ended by cycle 3 after ``rst_n`` rises, so every egress credit
   that the receiver sends after the quiet time is counted.
 - The block opens its ports 16 cycles after its own reset ends, so the first ingress credit
-  reaches the pin 18 or 19 cycles after ``rst_n`` rises, as the synchronizer samples the rise.
+  reaches the pin in cycle 19 after ``rst_n`` rises.
   The block then pulses ``ing_credit`` once a cycle until it has returned one credit for each
   of its 8 ingress FIFO entries. ``desc_ready`` rises in the same cycle as the first credit.
 - The sender on ingress and the block on egress start with zero credits. Both ends of a
@@ -80,7 +84,8 @@ A descriptor announces a batch of ``desc_flits + 1`` data flits for LD ``desc_ld
 arbiter sends the batch's data flits on ingress after the descriptor, in descriptor order,
 and sends the first one at least 41 cycles after the descriptor's transfer. Config flits may
 stand anywhere between data flits. The block numbers descriptors from 0 after reset, in
-transfer order, modulo 2^32. The queue holds 8 descriptors.
+transfer order, modulo 2^32. The queue holds 8 descriptors. Once ``desc_valid`` is high, it
+stays high, and ``desc_ld`` and ``desc_flits`` stay unchanged, until the descriptor transfers.
 
 The block has the keystream of a flit ready within 41 cycles of its descriptor under the
 sustained load of one flit every 4 cycles with an LD change at every batch. A flit whose
@@ -90,8 +95,8 @@ Ingress channel
 ---------------
 
 The sender may send a flit only while it holds a credit, and each flit uses one. The block
-returns a credit when a flit leaves its 8-entry ingress FIFO. ``ing_valid`` is a pulse for
-each flit; there is no ready.
+returns a credit when a flit leaves its 8-entry ingress FIFO. A credit may be used from the
+cycle in which its pulse is seen. ``ing_valid`` is a pulse for each flit; there is no ready.
 
 A flit is a 32-bit header ``[543:512]`` and a 512-bit payload ``[511:0]``. The header's top
 two bits give its kind.
@@ -160,7 +165,8 @@ Egress response flit (kind 3)
   bits           field
   =============  ===================================================================
   ``[543:542]``  3
-  ``[541:538]``  LD
+  ``[541:538]``  LD of the request or of the discarded flit's batch, and for
+                 ``SET_START`` the LD that switched
   ``[537:534]``  operation of the request, 0 for a discarded data flit, 6 for
                  ``SET_START``
   ``[533:526]``  request tag (0 for a discarded data flit and for ``SET_START``)
@@ -245,7 +251,7 @@ state          meaning
 =============  ================================================================
 valid          a ``KEY_INSTALL`` has been accepted since reset
 ready          valid, and its hash key and first two tag masks are stored
-used           a segment has been scheduled since its last ``KEY_INSTALL``
+used           data has been encrypted under it since its last ``KEY_INSTALL``
 exhausted      its invocation counter passed ``2^64 - 1``
 in flight      it has data flits or tag-mask work scheduled and not finished
 =============  ================================================================
@@ -256,13 +262,17 @@ Configuration
 -------------
 
 Config flits are executed in ingress order when they reach the head of the ingress FIFO,
-at a point between two batches in the scheduler's order. ``D`` in the response is the number
+at a point between two batches in the scheduler's order. A config flit waits at the head of
+the ingress FIFO for the scheduler's next batch boundary, up to about 25 cycles behind a
+64-flit batch, or longer while the batch in progress waits for the preparation of a set that
+it switches to, and later flits wait with it. ``D`` in the response is the number
 of descriptors whose batches the scheduler had completely scheduled at that point, so the
 config acts on batches ``D`` and later and not on earlier ones. The scheduler runs ahead of
 the data, so batches whose flits follow the config flit on ingress may already be scheduled.
 
 ``KEY_INSTALL``, ``CTR_SEED`` and ``EPOCH_LEN`` write the LD's pending set. Each is answered
-at once, in this order of checks:
+at once, which means that the outcome does not wait for the config's effect, in this order of
+checks:
 
 1. ``BUSY`` if the pending set is in flight, or a switch is pending for the LD, or the set is
    valid but not ready (its last preparation has not finished).
@@ -315,7 +325,8 @@ The key-switch point
 
 Install into a context with work in flight
   ``BUSY`` with no change. After a switch, the old set is pending and stays in flight until
-  its last flit and tag mask are done in GHASH; the sender retries the install.
+  its last flit and tag mask are done in GHASH. How long it stays in flight after its last
+  data flit has left egress is free, and the sender retries on ``BUSY``.
 
 Counter seed after use
   ``USED`` with no change, because it could repeat a counter block under the same key. Only
@@ -333,8 +344,9 @@ Response order
   Responses leave in ingress order with the data flits, as the egress order rules state.
 
 Egress bursts into GHASH
-  A data flit leaves only when GHASH has room for its four blocks. After an egress stall, the
-  next flits leave as fast as credits and GHASH's two-flit queue allow.
+  A data flit leaves only when GHASH has room for its four blocks. Data flits leave at most one
+  every 4 cycles, since GHASH takes a flit's four blocks one a cycle. After an egress stall
+  they leave at that rate as credits allow.
 
 Partition ports
 ---------------
