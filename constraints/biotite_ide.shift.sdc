@@ -14,10 +14,6 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# MODE
-# Shift mode holds scan_en high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -36,6 +32,11 @@ set_max_delay 2300 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN
+# scan_en is left free in this mode and timed from its port to every scan enable and clock-gate
+# test enable, because it changes between shift and capture at the shift clock. Functional
+# paths are then timed at the shift clock too.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]

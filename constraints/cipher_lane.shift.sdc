@@ -12,10 +12,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# MODE
-# Shift holds scan_en high. The scan shift simulation drives it high through every chain.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVE AND LOAD
 # Timing views are written without the driver, which write_timing_model would add to every arc.
 if {![info exists ::env(TIMING_VIEW)]} {
@@ -44,6 +40,9 @@ set_input_delay {*}$at_clock -max $outside $control
 set_input_delay {*}$at_clock -min 0 $control
 
 # SCAN
+# scan_en is left free in this mode and timed from its port to every scan enable and clock-gate
+# test enable, because it changes between shift and capture at the shift clock. Functional
+# paths are then timed at the shift clock too.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$at_clock -max $outside $scan_inputs
 set_input_delay {*}$at_clock -min 0 $scan_inputs

@@ -16,10 +16,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# MODE
-# Shift holds scan_en high. The scan shift simulation drives it high through every chain.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVE AND LOAD
 # Timing views are written without the driver, which write_timing_model would add to every arc.
 if {![info exists ::env(TIMING_VIEW)]} {
@@ -55,6 +51,9 @@ set_input_delay {*}$at_clock -max $outside [get_ports rst_n]
 set_input_delay {*}$at_clock -min 0 [get_ports rst_n]
 
 # SCAN
+# scan_en is left free in this mode and timed from its port to every scan enable and clock-gate
+# test enable, because it changes between shift and capture at the shift clock. Functional
+# paths are then timed at the shift clock too.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$at_clock -max $outside $scan_inputs
 set_input_delay {*}$at_clock -min 0 $scan_inputs

@@ -148,17 +148,24 @@ else
   done
 fi
 step handoff_bad 1 make handoff-check-bad
+
+# The revision's count and IR split read its sign-off run, so they wait for it.
 if [ $north = 0 ]; then
+  await signoff_biotite_ide_north
+  step final_checks_north 1 make final-checks-north
+  step final_checks_north_bad 1 make final-check-bad-north
+  step flat_timing_north 8 make -j 2 flat-timing-north
+  step flat_timing_north_bad 4 make flat-timing-bad-north
   step scan_north 1 make scan-sim SCAN_STAGE=6_final TOP_VARIANT=north
   step north_count 1 make north-count
   step north_count_bad 1 make north-count-bad
   step handoff_north 1 make handoff-biotite_ide-north
 else
-  for name in scan_north north_count north_count_bad handoff_north; do
+  for name in final_checks_north final_checks_north_bad flat_timing_north flat_timing_north_bad \
+    scan_north north_count north_count_bad handoff_north; do
     skip $name "north was not built"
   done
 fi
-[ -n "${pid[signoff_biotite_ide_north]:-}" ] && await signoff_biotite_ide_north
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "make signoff: failed steps: ${failed[*]}"

@@ -175,15 +175,16 @@ if {$design eq $top} {
 }
 
 # PIN SIDES
-# Ingress and descriptors on the west edge, egress on the east edge. In the ECO revision the
-# egress pins are on the east half of the north edge.
+# Ingress and descriptors on the west edge, egress on the east edge. In the revision north the
+# egress pins are on the east half of the north edge. The revision is named by REVISION, not
+# by the flow variant, since the base's delivered layout is the variant eco.
+set egress_sides {base "the east edge" north "the east half of the north edge"}
 if {$design eq $top} {
-  set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-  if {$revision eq "eco"} {
-    set egress_side "the east half of the north edge"
-  } else {
-    set egress_side "the east edge"
+  if {![info exists ::env(REVISION)] || ![dict exists $egress_sides $::env(REVISION)]} {
+    puts "FINAL CHECK FAIL: REVISION must be one of [join [dict keys $egress_sides] {, }]"
+    exit 1
   }
+  set egress_side [dict get $egress_sides $::env(REVISION)]
   foreach {pattern side} [list ing_* "the west edge" desc_* "the west edge" egr_* $egress_side] {
     set count 0
     set wrong {}

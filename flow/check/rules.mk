@@ -17,7 +17,8 @@ final-checks: $(foreach level,$(LEVELS),final-check-$(level) clock-check-$(level
 define final_checks
 .PHONY: final-check-$(1) clock-check-$(1)
 final-check-$(1):
-	$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl CHECK_DB=$(call final_odb,$(1))
+	$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl CHECK_DB=$(call final_odb,$(1)) \
+	  REVISION=base
 
 # Every corner is run before the verdict, so that one failing corner does not hide the others.
 clock-check-$(1):
@@ -34,6 +35,27 @@ IR_PARTITIONS ?= $(foreach block,$(PARTITIONS),$(BUILD)/signoff/$(block))
 
 ir-split:
 	python3 flow/check/ir_split.py --top $(IR_TOP) $(addprefix --partition ,$(IR_PARTITIONS))
+
+# REVISION NORTH
+# The revision's layout is the top's flow variant north, on the partitions of the base. It gets
+# the top's checks with its own pin sides, and its IR split reads its own sign-off run.
+NORTH_DIR ?= $(CURDIR)/$(BUILD)/biotite_ide/results/asap7/biotite_ide/north
+IR_NORTH  ?= $(BUILD)/signoff/biotite_ide_north
+
+.PHONY: final-checks-north final-check-north clock-check-north ir-split-north final-check-bad-north
+final-checks-north: final-check-north clock-check-north ir-split-north
+
+final-check-north:
+	$(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl \
+	  CHECK_DB=$(NORTH_DIR)/6_final.odb REVISION=north
+
+clock-check-north:
+	status=0; $(foreach corner,$(CLOCK_CORNERS),$(call orfs,biotite_ide) do-script \
+	  SCRIPT=$(CURDIR)/flow/check/clock_check.tcl CLOCK_CORNER=$(corner) CHECK_DB=$(NORTH_DIR)/6_final.odb \
+	  CHECK_SDC=$(NORTH_DIR)/6_final.sdc CHECK_SPEF=$(NORTH_DIR)/6_final.spef || status=1;) exit $$$$status
+
+ir-split-north:
+	python3 flow/check/ir_split.py --top $(IR_NORTH) $(addprefix --partition ,$(IR_PARTITIONS))
 
 # DAMAGED INPUTS
 # Every check must fail on a copy that breaks its targets, with the expected line and no other.
@@ -67,7 +89,7 @@ final-check-bad:
 	  DAMAGE_IN=$(BAD_TOP_ODB) DAMAGE_OUT=$(CURDIR)/$(CHECK_BAD)/biotite_ide.odb \
 	  DAMAGE=$(CURDIR)/tests/cases/top_damage.tcl
 	! $(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl \
-	  CHECK_DB=$(CURDIR)/$(CHECK_BAD)/biotite_ide.odb > $(CHECK_BAD)/final_biotite_ide.log
+	  CHECK_DB=$(CURDIR)/$(CHECK_BAD)/biotite_ide.odb REVISION=base > $(CHECK_BAD)/final_biotite_ide.log
 	grep -q 'FINAL CHECK FAIL: outline 415.692 x 300.000 um' $(CHECK_BAD)/final_biotite_ide.log
 	grep -q 'FINAL CHECK FAIL: channel of 12.2[0-9] um between u_counters.u_macro and u_key_store.u_macro' \
 	  $(CHECK_BAD)/final_biotite_ide.log
@@ -78,9 +100,12 @@ final-check-bad:
 	! grep 'FAIL:' $(CHECK_BAD)/final_biotite_ide.log | grep -v -e 'FAIL: outline' -e 'FAIL: channel of' \
 	  -e 'channels, the widest' -e 'pins off the'
 	! $(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl \
-	  CHECK_DB=$(CURDIR)/$(CHECK_BAD)/biotite_ide.odb REVISION=eco > $(CHECK_BAD)/final_biotite_ide_eco.log
+	  CHECK_DB=$(CURDIR)/$(CHECK_BAD)/biotite_ide.odb REVISION=north > $(CHECK_BAD)/final_biotite_ide_as_north.log
 	grep -q 'FINAL CHECK FAIL: 546 of 546 egr_\* pins off the east half of the north edge' \
-	  $(CHECK_BAD)/final_biotite_ide_eco.log
+	  $(CHECK_BAD)/final_biotite_ide_as_north.log
+	! $(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl \
+	  CHECK_DB=$(CURDIR)/$(CHECK_BAD)/biotite_ide.odb REVISION=eco > $(CHECK_BAD)/final_biotite_ide_eco.log
+	grep -qx 'FINAL CHECK FAIL: REVISION must be one of base, north' $(CHECK_BAD)/final_biotite_ide_eco.log
 	python3 tests/cases/ir_damage.py $(BAD_IR_REPORT) $(CHECK_BAD)/ir
 	! python3 flow/check/ir_split.py --top $(CHECK_BAD)/ir/top --partition $(CHECK_BAD)/ir/partition \
 	  --partition $(CHECK_BAD)/ir/unreadable > $(CHECK_BAD)/ir_split.log
@@ -90,6 +115,26 @@ final-check-bad:
 	grep -q "IR SPLIT FAIL: .*cannot read drop/VSS: 'the solver did not converge'" $(CHECK_BAD)/ir_split.log
 	! grep 'FAIL:' $(CHECK_BAD)/ir_split.log | grep -v -e 'VDD 1.950% (at' -e 'VDD 0.930% (at' -e '= 2.880%' \
 	  -e 'cannot read drop/VSS'
+
+# The revision north is damaged apart, since it is built after the base: one egress pin goes to
+# the west half of the north edge and egr_credit back to the east edge. The undamaged revision
+# must also fail the base's pin sides.
+BAD_NORTH_ODB ?= $(NORTH_DIR)/6_final.odb
+
+final-check-bad-north:
+	mkdir -p $(CHECK_BAD)
+	$(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/damage.tcl \
+	  DAMAGE_IN=$(BAD_NORTH_ODB) DAMAGE_OUT=$(CURDIR)/$(CHECK_BAD)/biotite_ide_north.odb \
+	  DAMAGE=$(CURDIR)/tests/cases/north_damage.tcl
+	! $(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl \
+	  CHECK_DB=$(CURDIR)/$(CHECK_BAD)/biotite_ide_north.odb REVISION=north > $(CHECK_BAD)/final_north.log
+	grep -q 'FINAL CHECK FAIL: 2 of 546 egr_\* pins off the east half of the north edge (egr_credit, egr_data\[0\])' \
+	  $(CHECK_BAD)/final_north.log
+	! grep 'FAIL:' $(CHECK_BAD)/final_north.log | grep -v 'FAIL: 2 of 546 egr_'
+	! $(call orfs,biotite_ide) do-script SCRIPT=$(CURDIR)/flow/check/final_check.tcl \
+	  CHECK_DB=$(BAD_NORTH_ODB) REVISION=base > $(CHECK_BAD)/final_north_as_base.log
+	grep -q 'FINAL CHECK FAIL: 546 of 546 egr_\* pins off the east edge' $(CHECK_BAD)/final_north_as_base.log
+	! grep 'FAIL:' $(CHECK_BAD)/final_north_as_base.log | grep -v 'FAIL: 546 of 546 egr_'
 
 # SUPPLY SOURCES
 # Sign-off feeds the top's grid at the bump points that the floorplan wrote; the copy that it

@@ -1,7 +1,11 @@
 fconfigure stdout -buffering line
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "base"}]
 set tag "flat $mode $corner"
+if {$revision ne "base"} {
+  set tag "flat $revision $mode $corner"
+}
 set top_spef $::env(TOP_SPEF)
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3 u_ghash}
 set failures {}
@@ -49,8 +53,8 @@ if {$top_spef eq "none"} {
 }
 
 # INPUTS
-if {$mode ni {func shift} || $corner ni {SS TT FF}} {
-  stop "mode $mode or corner $corner is not one of func, shift and SS, TT, FF"
+if {$mode ni {func shift} || $corner ni {SS TT FF} || $revision ni {base north}} {
+  stop "mode $mode, corner $corner or revision $revision is not one of func, shift; SS, TT, FF; base, north"
 }
 set top_netlist $::env(TOP_NETLIST)
 set lane_netlist $::env(LANE_NETLIST)
@@ -167,14 +171,15 @@ if {$top_spef eq "none"} {
 set sdc_log [quietly sdc {
   read_sdc $sdc
 }]
+figure constraints $sdc
 if {[string trim $sdc_log] ne ""} {
   lappend failures "the SDC printed: [lindex [split [string trim $sdc_log] \n] 0]"
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which leaves every gated
-# flop unclocked in shift mode. Flat timing leaves scan_en free there instead, so the
-# functional paths are timed at the shift clock as well.
-if {$mode eq "shift"} {
+# Shift mode times scan_en from its port at the shift clock, so the SDC must leave it free. A
+# shift SDC that holds it is reported, and the port is freed so that the rest is still timed.
+if {$mode eq "shift" && [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]] in {0 1}} {
+  lappend failures "the SDC holds scan_en constant in shift mode, so it is not timed"
   unset_case_analysis [get_ports scan_en]
 }
 
@@ -285,8 +290,7 @@ if {[llength $missing]} {
 
 # UNCONSTRAINED ENDPOINTS
 # The timer also lists an endpoint that case analysis holds constant, or whose every check it
-# turns off (a scan flop's D pin in shift mode). Neither has anything to time, so only the
-# rest count.
+# turns off. Neither has anything to time, so only the rest count.
 set setup_log [quietly check_setup {
   check_setup -verbose -unconstrained_endpoints
 }]
@@ -330,31 +334,8 @@ if {[llength $lines] && [lindex $lines 0] ne ""} {
     }
   }
 }
-# In shift mode scan_en was freed above only so that the clock passes the clock gates. An
-# endpoint that the mode's case analysis (scan_en at 1) holds constant, such as a scan flop's SE
-# pin, has nothing to time in that mode either: it is counted as held by the mode. On the first
-# routed top (C10) all 28,453 endpoints that shift mode listed were of that kind.
-set counts [dict merge $counts {held_by_mode 0}]
-if {$mode eq "shift" && [llength $unconstrained]} {
-  set_case_analysis 1 [get_ports scan_en]
-  set left {}
-  foreach name $unconstrained {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [sta::get_port_pin [get_ports $name]]
-    }
-    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-      dict incr counts held_by_mode
-    } else {
-      lappend left $name
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set unconstrained $left
-}
 figure unconstrained_endpoints [llength $unconstrained]
 figure unconstrained_constant [dict get $counts constant]
-figure unconstrained_held_by_mode [dict get $counts held_by_mode]
 figure unconstrained_unchecked [dict get $counts unchecked]
 foreach name [lrange $unconstrained 0 9] {
   puts "$tag unconstrained $name"
@@ -392,6 +373,26 @@ foreach {check delay} $slack_checks {
   puts "\nWORST [string toupper $check] PATHS"
   report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+
+# SCAN ENABLE
+# In shift mode scan_en must reach the scan enables and clock-gate test enables of every level
+# within one shift cycle, so its worst paths are reported on their own.
+if {$mode eq "shift"} {
+  foreach {check delay} $slack_checks {
+    set found [find_timing_paths -path_delay $delay -from [get_ports scan_en] -group_path_count 1 -sort_by_slack]
+    if {![llength $found]} {
+      stop "no $check path from scan_en"
+    }
+    set path [lindex $found 0]
+    figure "$check scan_en_ws_ps" [ps [$path slack]]
+    figure "$check scan_en_worst_endpoint" [get_full_name [get_property $path endpoint]]
+  }
+  foreach {check delay} $slack_checks {
+    puts "\n[string toupper $check] FROM SCAN_EN"
+    report_checks -path_delay $delay -from [get_ports scan_en] -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1
+  }
 }
 
 # PARTITION BOUNDARIES

@@ -3,10 +3,14 @@ FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 4
 FLAT_BUILD  := $(or $(BUILD),build)/flat
 flat_results = $(or $(BUILD),build)/$(1)/results/asap7/$(1)/base
-flat_top      = $(or $(BUILD),build)/biotite_ide/results/asap7/biotite_ide/$(or $(TOP_VARIANT),eco)
+flat_top      = $(or $(BUILD),build)/biotite_ide/results/asap7/biotite_ide/$(1)
 
-TOP_NETLIST   ?= $(flat_top)/6_final.v
-TOP_SPEF      ?= $(flat_top)/6_final.spef
+# The base's delivered top is the timing ECO's flow variant (TOP_VARIANT). The revision north
+# is the variant north, with the partitions of the base and SDCs of its own.
+TOP_NETLIST   ?= $(call flat_top,$(or $(TOP_VARIANT),eco))/6_final.v
+TOP_SPEF      ?= $(call flat_top,$(or $(TOP_VARIANT),eco))/6_final.spef
+NORTH_NETLIST ?= $(call flat_top,north)/6_final.v
+NORTH_SPEF    ?= $(call flat_top,north)/6_final.spef
 LANE_NETLIST  ?= $(call flat_results,cipher_lane)/6_final.v
 LANE_SPEF     ?= $(call flat_results,cipher_lane)/6_final.spef
 GHASH_NETLIST ?= $(call flat_results,ghash_unit)/6_final.v
@@ -22,30 +26,42 @@ FLAT_LIBERTY_SS ?= $(call flat_flow_variable,WC_NLDM_LIB_FILES) $(call flat_flow
 FLAT_LIBERTY_TT ?= $(call flat_flow_variable,TC_NLDM_LIB_FILES) $(call flat_flow_variable,MACRO_LIBS)
 FLAT_LIBERTY_FF ?= $(call flat_flow_variable,BC_NLDM_LIB_FILES) $(call flat_flow_variable,MACRO_LIBS)
 
+# The arguments are the mode and corner (func_SS), settings that replace the defaults, and the
+# revision, base unless north is named.
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_north  = $(filter north,$(3))
 flat_timing = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) \
-  FLAT_SDC=constraints/biotite_ide.$(call flat_mode,$(1)).sdc \
+  FLAT_REVISION=$(if $(flat_north),north,base) \
+  FLAT_SDC=$(if $(flat_north),eco/north,constraints)/biotite_ide.$(call flat_mode,$(1)).sdc \
   FLAT_LIBERTY='$(FLAT_LIBERTY_$(call flat_corner,$(1)))' \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
+  TOP_NETLIST=$(if $(flat_north),$(NORTH_NETLIST),$(TOP_NETLIST)) \
+  TOP_SPEF=$(if $(flat_north),$(NORTH_SPEF),$(TOP_SPEF)) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
   GHASH_NETLIST=$(GHASH_NETLIST) GHASH_SPEF=$(GHASH_SPEF) $(2) \
   sta -no_splash -threads $(THREADS) -exit flow/flat/flat_timing.tcl
 
 # Each report is written again on every call, because its inputs come from other levels' runs.
 # The summary lines are printed whether the session passes or not.
-.PHONY: flat-timing flat-timing-bad FORCE
-flat-timing: $(foreach pair,func_SS func_TT func_FF shift_SS shift_TT shift_FF,$(FLAT_BUILD)/$(pair).txt)
+FLAT_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+.PHONY: flat-timing flat-timing-north flat-timing-bad flat-timing-bad-north FORCE
+flat-timing: $(foreach pair,$(FLAT_RUNS),$(FLAT_BUILD)/$(pair).txt)
+flat-timing-north: $(foreach pair,$(FLAT_RUNS),$(FLAT_BUILD)/north/$(pair).txt)
 
 $(FLAT_BUILD)/%.txt: FORCE
 	@mkdir -p $(@D)
 	@$(call flat_timing,$*) > $@ 2>&1; status=$$?; grep '^flat ' $@; exit $$status
 
+$(FLAT_BUILD)/north/%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call flat_timing,$*,,north) > $@ 2>&1; status=$$?; grep '^flat ' $@; exit $$status
+
 # One GHASH net loses its parasitics, then the lane netlist is missing, then the shift SDC
-# leaves the output egr_valid without a delay, and last the func SDC adds 500 ps to both clock
-# uncertainties, far beyond the routed top's worst slacks at TT. Each run must fail for its own reason: the
-# first names the removed net, the second the missing file, the third the one unconstrained
-# endpoint that shift mode's case analysis does not hold (scan flops' SE pins are held by it),
-# and the fourth only setup and hold slack.
+# leaves the output egr_valid without a delay, then the func SDC adds 500 ps to both clock
+# uncertainties, far beyond the routed top's worst slacks at TT, and last the shift SDC gives
+# scan_en 9.9 ns of the 10 ns shift cycle. Each run must fail for its own reason: the first
+# names the removed net, the second the missing file, the third the one unconstrained endpoint,
+# the fourth only setup and hold slack, and the fifth setup slack on a path from scan_en.
 FLAT_BAD := $(FLAT_BUILD)/bad
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
@@ -74,4 +90,24 @@ flat-timing-bad:
 	@! $(call flat_timing,func_TT,FLAT_SDC=$(FLAT_BAD)/func.sdc) > $(FLAT_BAD)/uncertainty_raised.txt 2>&1
 	grep -x 'flat func TT FAIL: setup slack -[0-9.]* ps at [^ ;]*; hold slack -[0-9.]* ps at [^ ;]*' \
 	  $(FLAT_BAD)/uncertainty_raised.txt
-	@echo 'FLAT TIMING BAD PASS: all four faults were found'
+	sed 's/^set_input_delay {\*}$$outside -max 2000 \[get_ports scan_en\]$$/set_input_delay {*}$$outside -max 9900 [get_ports scan_en]/' \
+	  constraints/biotite_ide.shift.sdc > $(FLAT_BAD)/scan_en_late.sdc
+	test $$(grep -c -e '-max 9900 \[get_ports scan_en\]' $(FLAT_BAD)/scan_en_late.sdc) -eq 1
+	@echo 'flat timing with $(FLAT_BAD)/scan_en_late.sdc'
+	@! $(call flat_timing,shift_SS,FLAT_SDC=$(FLAT_BAD)/scan_en_late.sdc) > $(FLAT_BAD)/scan_en_late.txt 2>&1
+	grep -x 'flat shift SS setup scan_en_ws_ps -[0-9.]*' $(FLAT_BAD)/scan_en_late.txt
+	grep -x 'flat shift SS FAIL: setup slack -[0-9.]* ps at [^ ;]*' $(FLAT_BAD)/scan_en_late.txt
+	@echo 'FLAT TIMING BAD PASS: all five faults were found'
+
+# The revision north's egress gets 500 ps more output delay than its 470 ps, more than a period,
+# so its run must fail on setup at an egress port.
+flat-timing-bad-north:
+	@mkdir -p $(FLAT_BAD)
+	sed 's/^set_output_delay {\*}$$outside -max 470 /set_output_delay {*}$$outside -max 970 /' \
+	  eco/north/biotite_ide.func.sdc > $(FLAT_BAD)/north_func.sdc
+	test $$(grep -c -e '-max 970 \[get_ports {egr_valid egr_data\[\*\]}\]' $(FLAT_BAD)/north_func.sdc) -eq 1
+	@echo 'flat timing of north with $(FLAT_BAD)/north_func.sdc'
+	@! $(call flat_timing,func_SS,FLAT_SDC=$(FLAT_BAD)/north_func.sdc,north) > $(FLAT_BAD)/north_egress_late.txt 2>&1
+	grep -x 'flat north func SS FAIL: \(.*; \)\?setup slack -[0-9.]* ps at egr_\(valid\|data\[[0-9]*\]\)\(;.*\)\?' \
+	  $(FLAT_BAD)/north_egress_late.txt
+	@echo 'FLAT TIMING BAD PASS: the late north egress was found'
