@@ -300,7 +300,7 @@ Found by the bench after the reviews
      - high
      - Fixed. The job generator uses a lane credit in the cycle it returns (a 6-cycle loop, so
        two credits carry the ring's two jobs every 7 cycles), and a mask goes ahead of any data
-       job that is more than 10 flits ahead of egress. Now 4,000 and no late flit.
+       job that is 10 or more flits ahead of egress. Now 4,000 and no late flit.
      - ``make throughput-checks``
    * - B2
      - Batches of 56 to 64 flits at the sustained rate, one flit every 4 cycles, 2 or 16 LDs in
@@ -330,6 +330,67 @@ Found by the bench after the reviews
        A and lane slots that no data segment wanted, so the set stayed not ready for about 270
        cycles, against under 200 in the interface note.
      - medium
-     - Fixed. A preparation's jobs go ahead of segments at stage A and ahead of every data job
-       at the lanes. The set is ready about 60 cycles after the install.
+     - Fixed. A preparation's jobs go ahead of segments at stage A, and key jobs go ahead of
+       every data job that is not urgent at the lanes. The set is ready about 80 cycles after
+       the install.
      - sign-off bench ``+test=install``
+
+Review of the job queue change
+------------------------------
+
+The change that fixed B1 to B4 (job queue, rows taken per job, job priority) was reviewed
+against the requirements and the plan alone, by cases worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Without the row reservation the scheduler could run up to 12 segments of 64 flits
+       ahead of egress. One context's 7-bit in-flight count then wraps, and its count of MACs
+       out passes the plan's 7.
+     - high
+     - Fixed. A batch enters stage A only while at most 96 flits are scheduled and not yet
+       left egress, which keeps the in-flight count below 128 and the MACs out below 16 (the
+       counter is 4 bits). The plan derives both bounds, and the scheduler and the flags assert
+       them.
+     - assertions ``flits_ahead_bound``, ``inflight_bound``, ``mac_count_bound``
+   * - Q2
+     - A preparation's three jobs went ahead of urgent data jobs at the lanes, so under the
+       sustained load the next data job could wait about 14 cycles and its keystream miss the
+       41-cycle lead.
+     - medium
+     - Fixed. An urgent data job goes first; key jobs, a preparation's included, come next.
+       The preparation beside 64-flit batches is then ready about 80 cycles after the install.
+     - sign-off bench ``+test=install``
+   * - Q3
+     - The plan said that ``D`` counts batches whose last segment has left stage A, which would
+       count a dropped and restarted segment twice, and that mask jobs count at "issue",
+       which the job generator's issue could be read as.
+     - low
+     - Wording. The RTL counts ``D`` at stage C, which a dropped segment does not pass, and
+       counts a mask job as issued when it leaves stage C. The plan now says so.
+     - plan text
+   * - Q4
+     - The reservation's wording "one plus one for each started group of 16 flits after the
+       first" reads as four for a 64-flit batch.
+     - low
+     - Wording. The plan gives 1 + ceil((n - 1) / 16) with a table.
+     - plan text
+   * - Q5
+     - "Back-to-back 64-flit batches without a bubble": the job generator stops issuing for a
+       few cycles between batches while the next batch waits for five free entries.
+     - low
+     - Wording. The plan now says that egress has no bubble, as the long-batch rows show.
+     - sign-off bench ``+test=long``
+
+Cases worked without a fault: a config flit against every resource that the scheduler waits
+for, sequence-number wrap, reservation counts for batches of 1 to 64 flits with a switch or
+an exhaustion inside, discarded batches, mask starvation with the egress head waiting for a
+mask, the sustained rate with an LD change at every batch, and a preparation while the
+scheduler runs far ahead.

@@ -136,11 +136,13 @@ Flags held in flops
 
 Per context: valid, used, exhausted, the preparation count (0 to 3), the in-flight count,
 the mask-ready flag of each parity, the count of masks made (0 to 2) and the count of
-epochs that were scheduled to their end and whose MAC has not returned (0 to 7). Per LD:
+epochs that were scheduled to their end and whose MAC has not returned (0 to 15, at most 9
+in use, see Top details). Per LD:
 the active set and the switch-pending flag. All are cleared by reset.
 
 - In flight counts data flits from scheduling until GHASH reports them done, plus tag-mask
-  jobs from issue until GHASH reports them stored.
+  jobs from stage C until GHASH reports them stored. A mask job counts as issued, for this
+  count and for ``m``, when it leaves stage C, not when the job generator sends it.
 - Preparation. An accepted ``KEY_INSTALL``, ``CTR_SEED`` or ``EPOCH_LEN`` sets the count to
   3 and queues the hash key job and the masks of the first two epochs (invocation counters
   ``c`` and ``c + 1``). Each stored result counts down. Ready is valid with the count at 0.
@@ -168,7 +170,7 @@ and stages B to D and the delayed position write are empty, so that its writes n
 segment's write on the counter file's single write port. It then runs in a few cycles,
 taking the key store and counter file ports from the scheduler, and stage A takes its next
 segment no earlier than the cycle after the config's last write. The point ``D`` counts the
-batches whose last segment has left stage A. A discarded batch passes stages B to D as one
+batches whose last segment has passed stage C, which a dropped segment does not. A discarded batch passes stages B to D as one
 segment with no memory access, so that it reaches the egress side in order. ``KEY_INSTALL`` writes the key row and the parameter row and the two counter rows.
 ``CTR_SEED`` writes the counter rows. ``EPOCH_LEN`` reads the parameter row and writes it
 back with the new length. Its response goes into the in-order egress stream.
@@ -181,18 +183,23 @@ Top details
 - Every data flit, a discarded one too, takes a keystream row number, so the egress side
   counts rows by itself. The keystream buffers have no read register: a row is read as soon
   as it is present, and the macro holds it on its outputs.
-- A batch enters stage A only when its worst-case count of segments (one, plus one for each
-  started group of 16 flits after the first) is free both in the egress segment queue and in the job
-  generator's queue, so the scheduler never stops inside a batch. Without this, a config flit
+- A batch of n flits enters stage A only when 1 + ceil((n - 1) / 16) segments are free both
+  in the egress segment queue and in the job generator's queue (1 for n = 1, 2 for 2 to 17,
+  3 for 18 to 33, 4 for 34 to 49 and 5 for 50 to 64 flits), which is its worst case with
+  epochs of 16 flits or more, so the scheduler never stops inside a batch. Without this, a config flit
   at the head of the ingress FIFO waiting for a batch boundary and a scheduler stopped inside
   a batch for a resource that frees only when flits behind the config leave would wait for
   each other. Keystream rows are not reserved by the scheduler: each data job waits in the job
   generator until the flit 64 places before it has left egress. The job generator's four queue
-  entries and its data register hold a 64-flit batch's five segments, so back-to-back 64-flit
-  batches follow each other without a bubble.
-- Flit sequence numbers in the scheduler and the job generator are 10 bits wide. Flits
-  scheduled and not yet left egress are at most the segment queue's 12 segments of 64 flits,
-  so the job generator's row check never wraps.
+  entries and its data register hold a 64-flit batch's five segments. A 64-flit batch waits at
+  stage A until the job generator has issued the last job of the batch before it, which
+  at the sustained rate is long before its own first flit is due, so back-to-back 64-flit
+  batches leave egress without a bubble.
+- A batch also enters stage A only while at most 96 flits, its own included, are scheduled
+  and not yet left egress. This bounds a context's in-flight count (those flits, at most 8 in
+  GHASH and 2 masks) below the 128 of its 7-bit counter, and the MACs out below 16 (at most
+  7 epoch ends among 96 flits and 2 epochs with a mask in GHASH). Flit sequence numbers in the
+  scheduler and the job generator are 10 bits wide, so the row check never wraps.
 - The egress side keeps a segment queue of 12 entries and a MAC queue of 6.
 - Signals between the front end and the back end leave from registers, because the two are
   about 250 um apart. The segment queue entry leaves stage D through a register and reaches
@@ -290,17 +297,16 @@ not left egress. Its keystream takes about 24 cycles from issue to the KSB write
 (40 cycles at the sustained rate) leave room for a key job or two ahead of it. The job
 generator issues, in this order:
 
-1. a hash key or tag mask job of a preparation;
-2. an urgent data job;
-3. any other hash key or tag mask job;
-4. any other data job whose keystream row is free.
+1. an urgent data job, so that the keystream keeps its lead;
+2. a hash key or tag mask job;
+3. any other data job whose keystream row is free.
 
 A data job runs ahead of its flit at the lanes' spare rate until it is 64 flits ahead, so a
-mask waits behind urgent data jobs only while the scheduler has no later segment, which
-leaves lane slots free. Stage A of the scheduler likewise takes a preparation's jobs ahead of
-segments, and other masks in slots that no segment wants. A preparation therefore takes
-about 60 cycles from its config flit's execution under every load the bench runs, below the
-200 cycles that the interface note allows.
+key job waits behind urgent data jobs only while the scheduler has no later segment, which
+leaves lane slots free. Stage A of the scheduler takes a preparation's jobs ahead of
+segments, which costs a segment at most a 2-cycle slot each, and other masks in slots that no
+segment wants. A preparation takes about 80 cycles from its config flit's execution under
+the bench's loads, below the 200 cycles that the interface note allows.
 
 Keystream latency
 ~~~~~~~~~~~~~~~~~

@@ -146,6 +146,10 @@ module context_flags (
   assign sched_sum = sched_base + update_flits;
 
 `ifndef SYNTHESIS
+  inflight_bound: assert property (@(posedge clk) disable iff (!reset_n) !((update_segment || update_mask) && sched_sum < sched_base));
+`endif
+
+`ifndef SYNTHESIS
   // Assertions are armed by the first reset of the specification's minimum length (8 cycles). A
   // shorter pulse, such as one from the synchronizer's random start state, may leave old state.
   logic [6:0] reset_low = '0;     // reset_n low, a bit for each of the last seven cycles

@@ -136,8 +136,8 @@ module job_generator (
   end
 
   // KEYSTREAM ROWS
-  // A data job waits until its row's last flit has left egress. Flits scheduled and not yet
-  // retired are at most the egress segment queue's 12 segments of 64, so ten bits never wrap.
+  // A data job waits until its row's last flit has left egress. The scheduler keeps at most 96
+  // flits ahead of egress, so the sequence numbers never wrap.
   // A data job is urgent while its flit is fewer than 10 flits ahead of egress. Its keystream
   // takes about 24 cycles to land, so 10 flits (40 cycles at the sustained rate) leave room
   // for a mask or two before it.
@@ -192,11 +192,11 @@ module job_generator (
   assign key_busy = key_valid;
 
   // ISSUE
-  // An urgent data job goes first. Otherwise a hash key or tag mask goes first, so that masks
-  // get slots however far the scheduler runs ahead, and a preparation's jobs always go first,
-  // so that it ends in bounded time. A credit returned in this cycle is used at once: with
-  // two credits and a loop a cycle longer, the lanes take no more than one job every 4
-  // cycles, which leaves no slot for masks.
+  // An urgent data job goes first, so that the keystream keeps its lead. Otherwise a hash key
+  // or tag mask goes first, so that masks and preparations get slots however far the
+  // scheduler runs ahead. A credit returned in this cycle is used at once: with two credits
+  // and a loop a cycle longer, the lanes take no more than one job every 4 cycles, which
+  // leaves no slot for masks.
   logic       second;           // the second beat goes out this cycle
   logic       second_key;       // and it belongs to the key job
   logic [1:0] lane_credits;
@@ -213,7 +213,7 @@ module job_generator (
   assign lane_free = lane_credits != 2'd0 || job_credit;
   assign data_ready = data_valid && row_ready;
   assign key_ready = key_valid && key_credits != 3'd0;
-  assign key_first = key_ready && (key_in_prep || !data_ready || !data_urgent);
+  assign key_first = key_ready && (!data_ready || !data_urgent);
   assign issue_key = key_first && !second && lane_free;
   assign issue_data = data_ready && !key_first && !second && lane_free;
   assign issue = issue_data || issue_key;

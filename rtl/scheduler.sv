@@ -103,6 +103,7 @@ module scheduler (
   localparam logic [1:0] KIND_KEY = 2'd2;
   localparam logic [4:0] SEGMENT_ENTRIES = 5'd12;   // depth of segment_queue
   localparam logic [2:0] JOB_ENTRIES = 3'd5;        // job generator's queue and data register
+  localparam logic [7:0] FLITS_AHEAD = 8'd96;       // flits scheduled and not yet left egress
 
   // BATCH REGISTER
   logic       batch_valid;
@@ -165,7 +166,10 @@ module scheduler (
   // A batch starts only when its worst-case count of egress queue entries and of job
   // generator entries is free, so it never waits inside. A config flit at the ingress head
   // waits for a batch boundary, and a wait inside a batch could not end. Keystream rows are
-  // taken by each job in the job generator.
+  // taken by each job in the job generator. The flits scheduled ahead of egress are bounded
+  // too, so that a context's 7-bit in-flight count (these flits, up to 8 in GHASH and two
+  // masks) and its count of MACs out never overflow.
+  logic [7:0] flits_ahead;
   logic [4:0] segment_credits;
   logic [2:0] job_credits;
   logic [9:0] sequence_next;
@@ -176,6 +180,7 @@ module scheduler (
   assign new_flits = {1'b0, desc_flits} + 7'd1;
   assign new_segments = 3'd1 + 3'(({1'b0, desc_flits} + 7'd15) >> 4);
   assign take = !batch_valid && desc_valid && !cfg_request
+                && flits_ahead + {1'b0, new_flits} <= FLITS_AHEAD
                 && segment_credits >= {2'd0, new_segments}
                 && job_credits >= new_segments;
   assign desc_pop = take;
@@ -568,12 +573,14 @@ module scheduler (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      flits_ahead <= '0;
       segment_credits <= SEGMENT_ENTRIES;
       job_credits <= JOB_ENTRIES;
       sequence_next <= '0;
       batches_done <= '0;
       batch_step <= 1'b0;
     end else begin
+      flits_ahead <= flits_ahead + (take ? {1'b0, new_flits} : 8'd0) - 8'(row_freed);
       segment_credits <= push_now && batch_last ? credits_kept + {2'd0, segments_left} : credits_kept;
       job_credits <= push_now && batch_last ? jobs_kept + segments_left : jobs_kept;
       if (take) begin
@@ -606,6 +613,7 @@ module scheduler (
   config_quiet: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(cfg_active && !cfg_drained));
   position_in_epoch: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(c_valid && encrypt && position_in >= c_length));
   count_before_config: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(batch_step && cfg_active));
+  flits_ahead_bound: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) flits_ahead <= FLITS_AHEAD);
   job_credit_bound: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) job_credits <= JOB_ENTRIES);
   no_job_stall: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !(c_valid && encrypt && !seg_accept));
 `endif
