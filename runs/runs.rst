@@ -117,6 +117,7 @@ S10  biotite_ide  scan shift of E15 final netlist
 G12  ghash_unit   third clean rebuild, sign-off     as G9                                      5193  34351
 L17  cipher_lane  third clean rebuild, sign-off     as L13                                     6899  57235
 T20  biotite_ide  placement of the third rebuild    -3.1       -19.6    0.5                    7219  40446
+T21  biotite_ide  placement on the job queue RTL    -2.9       -20.6    0.7                    8162  46164
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -207,3 +208,4 @@ G12, L17 and T20 are the third rebuild, ``make signoff`` from a clean checkout o
 replaced machine, in two pieces (clean_rebuild.rst): G12 and L17 have the same final netlists
 and DEFs as G9 and L13, their sign-off runs pass again with G9's and L13's figures, and T20 is
 the top's placement with T19's figures.
+T21 places the top on the RTL of 0ae1ae8, with the job queue (job_queue_change.rst).

@@ -1,0 +1,112 @@
+Job queue change after the RTL freeze
+=====================================
+
+Three loads within the interface note missed the throughput requirement or the preparation
+time on the RTL of af95aaa (with 827b5cb's simulation-only change). The top bench now runs
+them (``+test=long`` and ``+test=install``, and ``make throughput-loads`` one target each),
+and the RTL was changed for them in 8bd2d5b and 0ae1ae8. The design review keeps the findings
+as B1 to B4 and the review of the change as Q1 to Q5.
+
+Causes
+------
+
+- A batch entered stage A only with all its keystream rows reserved in the 64-row ring. A
+  64-flit batch therefore waited until the batch before it had left egress, and its first
+  flit left 30 cycles after it arrived, against 5 on an idle block.
+- The job generator issued a key job only when its data register was empty, and the two lane
+  credits came back 7 or 8 cycles after issue. Under a long batch, a descriptor burst or a
+  stream that a preparation had put behind, the data register never emptied, so a tag mask
+  waited 150 to about 2,000 cycles and the epoch ends waited for it.
+- A preparation's jobs took only the stage A and lane slots that no segment wanted, so beside
+  two 64-flit batches the set stayed not ready for about 270 cycles.
+
+Change
+------
+
+- The scheduler reserves, for each batch, its worst-case segment count in the egress segment
+  queue and in a new four-entry queue in front of the job generator's data register, and at
+  most 96 flits scheduled ahead of egress. It never stops inside a batch, so a config flit at
+  the ingress head cannot wait for it. Each data job waits in the job generator for its own
+  keystream row (10-bit flit sequence numbers).
+- The job generator uses a lane credit in the cycle it returns, which makes the loop 6 cycles
+  and lets two credits carry the ring's two jobs every 7 cycles. It issues an urgent data job
+  (fewer than 10 flits ahead of egress) first, then a hash key or tag mask job, then any other
+  data job.
+- Stage A takes a preparation's jobs ahead of segments.
+
+The first version (8bd2d5b) put a preparation's jobs ahead of urgent data at the lanes and had
+no bound on the flits ahead. A review of the plan by worked cases showed that one context could
+then have up to 768 flits scheduled, past its 7-bit in-flight count, and that the preparation's
+jobs could delay an urgent data job by about 14 cycles. 0ae1ae8 adds the bound of 96 flits,
+with assertions on it and on the in-flight sum, and puts urgent data first.
+
+The urgency threshold of 10 flits comes from the keystream's latency of about 24 cycles (6
+flits). On a scratch copy, thresholds of 8 to 12 passed every load; 6 failed the descriptor
+burst (4,063 cycles per 1,000 flits) because data jobs came too close to their flits, and 16
+failed two long-batch rows (4,004 and 4,008) because the masks waited.
+
+Results
+-------
+
+Verilator runs of the top bench, seed 1, on the RTL before (827b5cb) and after (0ae1ae8):
+
+=========================================  ===============================  ==============
+load                                       before                           after
+=========================================  ===============================  ==============
+long, B = 48, E = 16, 2 LDs                4,000                            4,000
+long, B = 56, E = 16, 2 LDs                4,460, 961 late                  4,000, 0 late
+long, B = 63, E = 16, 2 LDs                5,568, 1,024 late                4,000, 0 late
+long, B = 64, E = 16, 16 LDs               5,132, 1,041 late                4,000, 0 late
+long, B = 56, E = 64, 2 LDs                4,000                            4,000
+long, B = 62, E = 64, 2 LDs                4,320, 992 late                  4,000, 0 late
+long, B = 64, E = 64, 2 LDs                4,448, 1,024 late                4,000, 0 late
+install in the stream, after flit 300      4,295 (limit 4,032)              4,032
+install in the stream, after flit 210      4,552                            4,032
+preparation beside 64-flit batches         not ready 270 cycles after       ready 77 cycles
+                                           the install's response           after
+descriptor burst, gap 3, delay 1, alone    4,292, 303 late                  4,000, 0 late
+descriptor burst, gap 3, delay 14          4,291, 319 late                  4,000, 0 late
+=========================================  ===============================  ==============
+
+The long-batch figures are cycles per 1,000 data flits at egress; the install figures are the
+worst 1,000 consecutive data flits. After the change every flit of every long-batch row left
+egress 5 or 6 cycles after it arrived. The install in the stream gave 4,032 at every install
+point tried (150, 195, 210, 250, 280, 300, 320 and 400 on 8bd2d5b; 150, 210, 300 and 400 on
+0ae1ae8). The preparation's stop of GHASH is
+visible at egress as two gaps between data flits, of 12 and 23 cycles in place of 4, which is
+27 cycles in all.
+
+A scratch copy of the RTL with monitors (not in the repository) measured, on the RTL of
+8bd2d5b, a config flit's wait at the ingress head of at most 14 cycles over the sign-off
+bench's runs and three more random seeds, and 52 to 61 cycles from a config's end to its
+set's ready flag.
+
+The sign-off function checks on 0ae1ae8 (``signoff run signoff/biotite_ide.toml --only
+lock,design,bench,coverage,mutants -j 4``) pass: 15 bench items, 100% of 1,528 lines and
+790 branches, mutants 26 of 30 (86.7%) and control 16 of 20 (80%),
+with mutant 93 set aside by the tool's rule. Survivors 0, 91 and 100 are new for this RTL;
+1, 12, 15, 94 and 96 are those proved before, whose proofs must be run again on the new job
+generator and credit loop (see runs/function_checks.rst).
+
+Placement
+---------
+
+T21 places the top on the new RTL with the partitions' placed views, as T20 did:
+
+=====  =====================  ========  =======  ======  ============  ======
+run    RTL                    WNS (ps)  TNS      hold    area (um2)    cells
+=====  =====================  ========  =======  ======  ============  ======
+T20    af95aaa                -3.1      -19.6    +0.5    7,219         40,446
+T21    0ae1ae8                -2.9      -20.6    +0.7    8,162         46,164
+=====  =====================  ========  =======  ======  ============  ======
+
+The top's synthesis gives 38,192 cells (32,855 before), within 1.5 times the planned 32,000.
+Utilization is 65.0%. The figures rest on the partitions' placed views and the SRAMs'
+typical-only views, so they are estimates.
+
+Not checked
+-----------
+
+- The assertion on the in-flight sum was not seen to fail: no bench load drives one context
+  past 127 flits, even with the bound on flits ahead raised to 255 on a scratch copy.
+- The mutant proofs were not run again on this RTL when this record was written.
