@@ -118,6 +118,7 @@ G12  ghash_unit   third clean rebuild, sign-off     as G9                       
 L17  cipher_lane  third clean rebuild, sign-off     as L13                                     6899  57235
 T20  biotite_ide  placement of the third rebuild    -3.1       -19.6    0.5                    7219  40446
 T21  biotite_ide  placement on the job queue RTL    -2.9       -20.6    0.7                    8162  46164
+G13  ghash_unit   rebuild, sign-off, scan_en timed  26.5       0.0      4.7               0    5193  34351
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -209,3 +210,8 @@ replaced machine, in two pieces (clean_rebuild.rst): G12 and L17 have the same f
 and DEFs as G9 and L13, their sign-off runs pass again with G9's and L13's figures, and T20 is
 the top's placement with T19's figures.
 T21 places the top on the RTL of 0ae1ae8, with the job queue (job_queue_change.rst).
+G13 rebuilds GHASH on a fourth machine from the scripts of df56fb6 and signs it off (``signoff
+run signoff/ghash_unit.toml -j 3 --record``: SIGNOFF PASS, 28 checks, 18 min) with the shift
+mode timing ``scan_en``: 28,243 endpoints timed against G9's 22,846, one exception against
+two, and G9's setup and hold. Its final netlist and DEF differ from G9's byte for byte
+(``6_final.v`` 8dad2aee..., ``6_final.def`` 67fcb9fe...), on the same thread count.

@@ -32,11 +32,11 @@ ghash_unit,cell_area_um2,5193.12
 ghash_unit,core_area_um2,13832.6
 ghash_unit,die_area_um2,14359.9
 ghash_unit,excepted_endpoints,0
-ghash_unit,exceptions,2
+ghash_unit,exceptions,1
 ghash_unit,hold_slack_ns,0.004689
 ghash_unit,period_ns,0.943
 ghash_unit,power_mw,40.6448
 ghash_unit,setup_slack_ns,0.026468
 ghash_unit,synth_cells,28522
-ghash_unit,timed_endpoints,22846
+ghash_unit,timed_endpoints,28243
 ghash_unit,wire_length_um,227951

@@ -18,46 +18,32 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 
 ## Status
 
-The base of every level has a SIGNOFF PASS run in both modes: `ghash_unit` (G9, G11 and
-G12), `cipher_lane` (L13, L15 and L17) and the top `biotite_ide`, whose layout to deliver is E15,
-the timing ECO of R7 (runs/biotite_ide_eco.rst). The top bench has since found a load within
-the interface note under which the RTL misses the throughput requirement (4,292 cycles per
-1,000 flits against 4,000; see Open), so the frozen RTL and every layout built from it do not
-meet the requirements. The revision `north` has no signed-off layout yet, and no single `make
-signoff` run from a clean checkout has reached the end, so the block is not released.
+The RTL changed after its freeze (0ae1ae8, runs/job_queue_change.rst): the top bench found
+loads within the interface note under which the frozen RTL missed the throughput requirement
+(long batches, a key install in the stream, a descriptor burst) and the preparation time.
+With a job queue in front of the job generator, keystream rows taken per job and a new job
+priority, every one of them passes. The partitions' RTL did not change. Every top layout
+named below (R5 to R7, E13 to E15, N1 to N5) is of the RTL of af95aaa, so the top must be
+laid out and signed off again on the new RTL; its placement T21 is the first step. The
+revision `north` has no signed-off layout, and no single `make signoff` run from a clean
+checkout has reached the end, so the block is not released.
 
-- The machine was replaced, and with it the build folder: E15, R7 and their hand-off views are
-  no longer on it, and the figures below come from the runs named, not from this machine's
-  build. `make signoff` from a clean checkout of be9d932 (runs/clean_rebuild.rst, third
-  rebuild) rebuilt GHASH (G12) with the same final netlist and DEF as G9 and signed it off
-  again (SIGNOFF PASS, 27 checks, 35 min on three threads, runs/signoff.csv unchanged), the
-  lane (L17) with L13's final netlist, DEF and swap list, signed off again (SIGNOFF PASS, 28
-  checks, 37 min), and the top's placement (T20) with T19's figures and its tree stage with
-  C11's tree report. The run was stopped with the machine's other
-  runs after 2 h 59 min and resumed in a second piece; see the record for how far it got.
+- This session's machine (a fourth, with an empty build folder) rebuilt GHASH (G13) from
+  0ae1ae8's scripts; its timing equals G9's (setup +26.5 ps, hold +4.7 ps at the flow's final
+  report), but its final netlist and DEF differ from G9's byte for byte. The lane was being
+  rebuilt at this landing.
+- E15 (af95aaa's RTL) signed off with `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps
+  at SS, hold +17.5, +10.5 and +0.6 ps at SS, TT and FF, port skew 40.0 ps, IR drop 1.62%.
+  Those figures show what the flow reached on the old RTL; they are not the new design's.
+- The shift mode now times `scan_en` from its port to every scan enable and clock-gate test
+  enable, and `make signoff` runs the final-layout checks and flat timing on north with
+  north's own SDCs. Neither has run on a routed layout yet.
 
-- E15's whole sign-off run (`signoff run signoff/biotite_ide.toml -j 8 --record`, 58 min) ends
-  `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps at SS, hold +17.5, +10.5 and +0.6 ps at
-  SS, TT and FF in both modes, port skew 40.0 ps, IR drop 1.62%, no routing or layout-deck
-  violation, LVS, equivalence, gate-level simulation and the function checks.
-- Routing: the ECO's route rounds count a marker only when the router's checker lists it at
-  two gcell sizes (flow/lib/eco_check_merge.py). On E14's last round that count held exactly
-  the one violation that sign-off reported, where one grid alone listed 144. E15's rounds read
-  148, 14, 4 and 0 markers.
-- E15 ran in its own flow variant (`eco15`), with E14's repair and first route round, whose
-  inputs had not changed, copied in (runs/biotite_ide_eco.rst says how), and was moved into the
-  build's `eco` variant by hand. The base's hand-off views are built from it and read back
-  (HANDOFF CHECK PASS).
-- Flat timing on E15 passes four of its six runs; func SS setup -6.6 ps and func FF hold -0.6 ps
-  on two paths from `scan_in` ports to scan inputs, which sign-off passes, are listed misses.
-- The revision `north` (runs/biotite_ide_north.rst): N5, on E14, ended its six route rounds at
-  12 markers, all against held trunk nets of the clock tree, which the router does not check
-  against. The release step now frees such a trunk net and reroutes the other net of the
-  marker (a trial round on N5's last round: 12 to 5). N6 runs north on E15 with that step.
-
-Figures are from the runs named in the last column (records in runs/). The RTL is frozen at
-commit af95aaa (runs/rtl_freeze.rst); the one later change, 827b5cb, arms the top's assertions
-after a reset in simulation-only code and leaves the synthesised netlist as it was. L13
+Figures are from the runs named in the last column (records in runs/). The RTL was frozen at
+commit af95aaa (runs/rtl_freeze.rst); 827b5cb arms the top's assertions after a reset in
+simulation-only code, and 8bd2d5b and 0ae1ae8 change the top's scheduler and job generator
+(runs/job_queue_change.rst), on which T21, G13 and the bench figures marked 0ae1ae8 were run.
+Every other top run below is of af95aaa's RTL. L13
 ran on the scripts of 1340ef2; T13, C5 and R1 on those of 8f5c07b (T10 and T12 on those of
 af95aaa and later record commits); R2 on those of 1d209de; C8 on those of caf4605 (its tree
 stage on b5d5360, whose tree-stage files are the same); R3, T14 to T17, G10 and L14 on those of
@@ -78,12 +64,15 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, 1-flit batches, LD change every batch | at most 4,000 cycles per 1,000 flits | 4,000 with descriptors at the flit rate and with the queue kept full; missed with descriptors 3 cycles apart: 4,292 and 4,291 | bench `test=workload` (runs/function_checks.rst); `make throughput-checks` on 6ce7b96 |
-| flits that wait for keystream (41-cycle lead) | 0 | 0 in the sign-off bench; missed with descriptors 3 cycles apart: 303 and 319 wait for tag masks, up to 182 cycles | bench `test=workload`; `make throughput-checks` on 6ce7b96 |
+| throughput, 1-flit batches, LD change at every batch | at most 4,000 cycles per 1,000 flits | 4,000 with descriptors at the flit rate, with the queue kept full and with descriptors 3 cycles apart (4,292 on the frozen RTL) | bench `test=workload`, `make throughput-checks` on 0ae1ae8 |
+| flits that wait for keystream (41-cycle lead) | 0 | 0 in every workload, burst and long-batch run (303 on the frozen RTL under the descriptor burst) | bench `test=workload` and `test=long` on 0ae1ae8 |
+| throughput, batches of 48 to 64 flits, 2 or 16 LDs, E = 16 or 64 | at most 4,000 cycles per 1,000 flits, no late flit | 4,000 and no late flit in all seven rows (frozen RTL: up to 5,568 and 1,041 late) | bench `test=long`, `make throughput-loads` on 0ae1ae8 (runs/job_queue_change.rst) |
+| throughput with a key install in the stream | 4,000 plus the preparation's GHASH stop (27 cycles, 7 slots) and the install's own slot: 4,032 | 4,032 at every install point tried (frozen RTL: 4,295 and 4,552) | bench `test=install` on 0ae1ae8 |
+| preparation time beside 64-flit batches | ready within 200 cycles | read ready 77 cycles after the install's response (frozen RTL: not ready after 270) | bench `test=install` on 0ae1ae8 |
 | bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 85%, lane 90% and 95%, GHASH 100% and 90%; 13 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`, top 15 by k-induction); top 91 caught by the workload's descriptor burst; top 99 listed (it starts a config a cycle earlier, which no document bounds) | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 3` on 49f156e with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
-| `biotite_ide` placed timing | worst slack no worse than -47 ps | -4.9 ps (TNS -36.1 ps), hold +0.9 ps, with the eastern lanes' scan ports on the east edge (T10: -28.2 ps) | T13 (runs/runs.rst) |
+| `biotite_ide` placed timing | worst slack no worse than -47 ps | -2.9 ps (TNS -20.6 ps), hold +0.7 ps, 46,164 cells, on the job queue RTL | T21 (runs/job_queue_change.rst) |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 18.8% of resources | C10 (runs/biotite_ide_route.rst) |
 | `biotite_ide` timing at the global route | on the way to SIGNOFF PASS | setup +3.4 ps, hold +4.7 ps, 48,674 cells, after levelling and repair there, with a copy of each shared gate for the region that feeds it (C10: -46.5 ps, +7.2 ps, 47,971 cells) | C11 (runs/biotite_ide_final.rst) |
 | `biotite_ide` timing at sign-off | SIGNOFF PASS | E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
@@ -102,7 +91,7 @@ estimates.
 | scan | full scan, chains of at most about 600 flops | top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlists with the partitions' (S10 on E15, S9 on E14, S8 on R6, S7 on R5), and before on T13's and T18's placements and the partitions' final netlists | S10, S9, S8, S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
 | four-state reset | no control output unknown after reset | passes | F3 and the run on af95aaa |
 | static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
-| top's own cells | at most 1.5 times the planned 32,000 | 32,855 synthesised, 30,708 at sign-off without buffers and ties (passes) | `signoff --only lock,size` on the top's synthesis |
+| top's own cells | at most 1.5 times the planned 32,000 | 38,192 synthesised on 0ae1ae8 (32,855 on af95aaa, 30,708 at E15's sign-off without buffers and ties) | top synthesis of T21; `signoff --only lock,size` on af95aaa |
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
 | GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
 | the project's final-layout checks | pass at every level | pass on E15 (`make final-checks TOP_VARIANT=eco15`) and E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E15, E14, L15, G11 |
