@@ -137,8 +137,10 @@ Closed:
 - The flow's stage report reads setup as sign-off does (scan_en low in the functional mode),
   which accounts for the lane's 6.5 ps gap (runs/cipher_lane_runtime.rst).
 - The top's planned size is 32,000 cells, and its 32,855 synthesised cells pass.
-- Top mutant 91: the workload run now repeats its stream with the descriptors running ahead of
-  their lead, which catches it (4,237 cycles per 1,000 flits with the mutant, 4,000 without).
+- The throughput requirement under long batches, a descriptor burst and a key install in the
+  stream, and the preparation time beside long batches: the RTL of 0ae1ae8 passes every load
+  of the sign-off bench's `+test=long` and `+test=install` and `make throughput-checks`
+  (runs/job_queue_change.rst; design review B1 to B4 and the change's review Q1 to Q5).
 - The hand-off writes each mode's SDC from the final layout with OpenSTA, so the delivered SDCs
   source none of sign-off's procedures (tried on the top's placement; no hand-off built since).
 - A fresh checkout keeps the partitions' abstracts and views in a build folder, since their
@@ -149,27 +151,19 @@ Closed:
   for the top's synthesis as two make processes. Trials of .ci/run in a fresh worktree took 20
   and 22 minutes.
 
-Open (signoff/pending is empty: E15's whole sign-off passes every check):
+Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
 
-- The throughput requirement under a burst of descriptors. With descriptors offered 3 cycles
-  apart (the arbiter running ahead, as the interface note allows), the burst's first flit one
-  cycle after its 41-cycle lead and the data flits one every 4 cycles, the RTL needs 4,292
-  cycles per 1,000 flits (limit 4,000) and 303 flits wait at egress, up to 182 cycles; with the
-  workload stream ahead and a 14-cycle delay, 4,291 and 319. A tag-mask job waits about 2,000
-  cycles in the job generator's key register, because a key job issues only when the data
-  register is empty, and the two lane credits, which come back 8 cycles after issue when a job
-  waits a cycle for a ring port, hold the data jobs to exactly one every 4 cycles, so that
-  register never empties. The epoch ends then wait for their masks. `make throughput-checks`
-  keeps both loads and fails on them (it passes the sign-off bench's own burst); `make signoff`
-  runs it as a listed miss. It is not in the sign-off bench, whose every run must pass for the
-  mutant check. The plan counts on 0.14 spare lane slots a flit for the mask
-  jobs, and under this alignment the credit loop leaves none, so a priority for a waiting key
-  job alone would take its slot from a data job; a shorter credit loop or a third lane credit
-  (which needs a deeper lane input queue, a change of the partition) would restore the spare
-  slots. Either is a change of the RTL, which the frozen RTL and every signed-off layout
-  predate; neither has been made. A priority for a key job that has waited 16 cycles was tried
-  on a scratch copy of the RTL and still needs 4,288 and 4,287 cycles per 1,000 flits on the
-  two loads.
+- The top on the RTL of 0ae1ae8: T21 is placed; its tree, routes, timing ECO and whole
+  sign-off, the revision north on it, flat timing, scan shift, the final-layout checks and the
+  hand-off views have to be run again. Every routed top figure in the table is of af95aaa's RTL.
+- The lane on this machine: being rebuilt at this landing (its sign-off with `scan_en` timed in
+  the shift mode has not run); GHASH's G13 passes.
+- The shift mode's `scan_en` timing and north's final-layout checks and flat timing have been
+  run only on placed partition netlists and stand-in layouts, not on a routed top.
+- The assertion that a context's in-flight sum never wraps has not been seen to fail: no bench
+  load drives one context past 127 flits.
+- The mutant proofs of the top (`make mutant-proofs`) on the new job generator and credit loop,
+  and the new top survivors 0, 91 and 100 of the run on 0ae1ae8.
 - The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
@@ -191,9 +185,6 @@ Open (signoff/pending is empty: E15's whole sign-off passes every check):
   The top's tree waits for the lane's routed views only for the latency of the lane's own tree,
   which is known after the lane's tree stage; starting the top's tree from views of the lane's
   global route would overlap the two routes, and has not been tried.
-- Top mutant 99 starts a config one cycle earlier than the design, which changes no output
-  value and which no document bounds from below, so no test within the specification catches
-  it; a proof on the whole top was not tried (runs/function_checks.rst).
 
 Known weaknesses: the top's tree is balanced on the global route's estimate of its clock wires,
 which the routed nets beat by up to 75 ps on some branches; the global route's parasitics also
@@ -236,9 +227,11 @@ on, listed in the Makefile).
 
 Outside CI, `make signoff` rebuilds every level to GDS, routes the top's timing ECO and the
 revision north, runs `signoff run --record` at each level and revision, and then the project's
-own checks, each with its bad input: the final-layout checks (`make final-checks`), the copy of
+own checks, each with its bad input: the final-layout checks of both revisions (`make
+final-checks`, `make final-checks-north`), the copy of
 the bump points that sign-off reads (`make sources-check`), flat timing across the hierarchy
-(`make flat-timing`), the scan shift of every chain on the final netlists of both revisions, the
+of both revisions (`make flat-timing`, `make flat-timing-north`), the scan shift of every chain
+on the final netlists of both revisions, the
 four-state run, the count of the revision's changed instances (`make north-count`) and the
 hand-off views of both revisions. Independent steps run side by side with pinned thread
 counts (flow/signoff.sh): the two partitions on four threads each with the top's synthesis and
@@ -248,7 +241,7 @@ and a step whose inputs failed is reported as failed, not run. Its critical path
 build (3 h 18 min in L15, 5 h 9 min on the replaced machine in L17), the top's tree, global and
 detailed route (about 3 h 30 min in R6), the timing ECO and north's route, so it takes more than
 one working session, and it has not yet run to the end. It also runs `make throughput-checks`,
-which fails on the RTL (see Open).
+which passes on the RTL of 0ae1ae8.
 
 ## Tools
 
