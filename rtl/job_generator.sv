@@ -54,6 +54,7 @@ module job_generator (
   logic [2:0]   queue_count;
   logic [1:0]   queue_write;
   logic [1:0]   queue_read;
+  logic [QUEUE_DEPTH-1:0] entry_load;
   logic [255:0] entry_key [QUEUE_DEPTH];
   logic [31:0]  entry_fixed [QUEUE_DEPTH];
   logic [63:0]  entry_counter [QUEUE_DEPTH];
@@ -66,23 +67,23 @@ module job_generator (
   assign load_direct = data_open && queue_count == 3'd0 && seg_load;
   assign queue_push = seg_load && !load_direct;
   assign seg_accept = queue_count != 3'(QUEUE_DEPTH);
+  assign entry_load = QUEUE_DEPTH'(queue_push) << queue_write;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (queue_push && queue_write == e),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
+    logic         entry_clk;
     logic [255:0] key_q;
     logic [31:0]  fixed_q;
     logic [63:0]  counter_q;
     logic [17:0]  block_q;
     logic [9:0]   sequence_q;
     logic [6:0]   flits_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
     always_ff @(posedge entry_clk) begin
       key_q <= job_key;
@@ -144,6 +145,7 @@ module job_generator (
   localparam logic [9:0] URGENT_ROWS = 10'd10;
 
   logic [9:0] rows_retired;
+  logic       data_urgent;
   logic [9:0] rows_ahead;
   logic       row_ready;
 
@@ -203,7 +205,6 @@ module job_generator (
   logic [2:0] key_credits;
   logic       lane_free;
   logic       data_ready;
-  logic       data_urgent;
   logic       key_ready;
   logic       key_first;
   logic       issue_data;
