@@ -119,6 +119,7 @@ L17  cipher_lane  third clean rebuild, sign-off     as L13                      
 T20  biotite_ide  placement of the third rebuild    -3.1       -19.6    0.5                    7219  40446
 T21  biotite_ide  placement on the job queue RTL    -2.9       -20.6    0.7                    8162  46164
 G13  ghash_unit   rebuild, sign-off, scan_en timed  26.5       0.0      4.7               0    5193  34351
+L18  cipher_lane  rebuild, sign-off, scan_en timed  15.3       0.0      7.1               0    6899  57235
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -215,3 +216,7 @@ run signoff/ghash_unit.toml -j 3 --record``: SIGNOFF PASS, 28 checks, 18 min) wi
 mode timing ``scan_en``: 28,243 endpoints timed against G9's 22,846, one exception against
 two, and G9's setup and hold. Its final netlist and DEF differ from G9's byte for byte
 (``6_final.v`` 8dad2aee..., ``6_final.def`` 67fcb9fe...), on the same thread count.
+L18 rebuilds the lane the same way in 2 h 35 min on four threads (L17: 5 h 9 min on the third
+machine) and signs it off (SIGNOFF PASS, 27 checks, 20 min): 15,268 endpoints timed against
+12,246, one exception against two, and L13's setup and hold. Its final netlist and DEF differ
+from L13's byte for byte (``6_final.v`` 9043eced..., ``6_final.def`` c0a1e4c6...).

@@ -19,13 +19,13 @@ cipher_lane,cell_area_um2,6899.4
 cipher_lane,core_area_um2,11148
 cipher_lane,die_area_um2,11609.6
 cipher_lane,excepted_endpoints,0
-cipher_lane,exceptions,2
+cipher_lane,exceptions,1
 cipher_lane,hold_slack_ns,0.007112
 cipher_lane,period_ns,0.943
 cipher_lane,power_mw,35.4691
 cipher_lane,setup_slack_ns,0.015343
 cipher_lane,synth_cells,56328
-cipher_lane,timed_endpoints,12246
+cipher_lane,timed_endpoints,15268
 cipher_lane,wire_length_um,297502
 ghash_unit,bench_ghash_cycles_per_kflit,4000
 ghash_unit,cell_area_um2,5193.12

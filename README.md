@@ -30,8 +30,9 @@ checkout has reached the end, so the block is not released.
 
 - This session's machine (a fourth, with an empty build folder) rebuilt GHASH (G13) from
   0ae1ae8's scripts; its timing equals G9's (setup +26.5 ps, hold +4.7 ps at the flow's final
-  report), but its final netlist and DEF differ from G9's byte for byte. The lane was being
-  rebuilt at this landing.
+  report), but its final netlist and DEF differ from G9's byte for byte. The lane (L18, 2 h 35
+  min) likewise has L13's figures and other bytes. Both sign off again with `scan_en` timed in
+  the shift mode (G13: SIGNOFF PASS, 28 checks; L18: 27 checks).
 - E15 (af95aaa's RTL) signed off with `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps
   at SS, hold +17.5, +10.5 and +0.6 ps at SS, TT and FF, port skew 40.0 ps, IR drop 1.62%.
   Those figures show what the flow reached on the old RTL; they are not the new design's.
@@ -156,8 +157,6 @@ Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
 - The top on the RTL of 0ae1ae8: T21 is placed; its tree, routes, timing ECO and whole
   sign-off, the revision north on it, flat timing, scan shift, the final-layout checks and the
   hand-off views have to be run again. Every routed top figure in the table is of af95aaa's RTL.
-- The lane on this machine: being rebuilt at this landing (its sign-off with `scan_en` timed in
-  the shift mode has not run); GHASH's G13 passes.
 - The shift mode's `scan_en` timing and north's final-layout checks and flat timing have been
   run only on placed partition netlists and stand-in layouts, not on a routed top.
 - The assertion that a context's in-flight sum never wraps has not been seen to fail: no bench
