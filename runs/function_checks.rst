@@ -62,10 +62,10 @@ level  mutant  change                                                  answer (p
 top    1       ``front_last`` dropped from GHASH's carry decision      ``ghash_carry``
 top    12      ``EPOCH_LEN`` counter write data, ``op[1]`` stuck at 0  ``config_counter_data``
 top    15      entry 0 kept on a take from it, cleared on one from 1    ``top_input_valid``
-top    91      stage A waits behind every segment but a switch check   caught by the burst
+top    91      stage A waits behind every segment but a switch check   listed, timing only
 top    94      lane 0's output entry 0 loaded by every result          ``lane_result_entry``
 top    96      ``b_kind`` loaded when idle, held on a key issue        ``scheduler_stage_kind``
-top    99      a config starts while the position write is due         listed, timing only
+top    100     a config starts while the position write is due         listed, timing only
 lane   2       output entry 0 loaded by every result                   ``lane_result_entry``
 lane   11      slot 1 loaded whenever slot 0 is valid                  ``lane_slot_load``
 lane   27      unit 0's last-round compare, bit 2 stuck at 1           ``lane_last_round``
@@ -220,3 +220,22 @@ Not checked
 
 Gate-level simulation was not run with the new checks; sign-off's netlist runs carry no
 assertions.
+
+Job queue RTL
+-------------
+
+On the RTL of the job queue change (0ae1ae8 and 773f46d's Icarus fix), ``signoff run
+signoff/biotite_ide.toml --only lock,design,bench,coverage,mutants -j 2`` with the benches of
+this landing passes: 15 bench items, 100% of lines and branches, mutants 27 of 30 (90%) and
+control 16 of 20 (80%), mutant 93 set aside by the tool's rule. Mutant 0 (a returned MAC that
+does not clear context 21's even mask-ready flag) is caught by a new last part of the credits
+run, in which 16 masks fall due together and LD 5's epoch ends wait for theirs at both
+parities. Mutant 91 now only slows stage A within every bound the interface note gives (the
+workload, the bursts and the install stream give the design's figures with it), and stays
+listed. Mutant 100 starts a config a cycle earlier; the check proof ``config_position_write``
+shows that the configuration never meets a counter write of stage D or the delayed position
+write with it. The other survivors keep their proofs, updated for the new job generator ports
+and the credit loop that uses a credit in the cycle it returns. Every proof passed in its last
+run and every bad patch fails; ``lane_second_beat`` timed out twice at 30 minutes on the
+loaded machine before passing in 24 minutes, so no single ``make mutant-proofs`` run passed
+as a whole.

@@ -1100,10 +1100,9 @@ module biotite_ide_tb;
   endtask
 
   // CREDITS
-  // In the last part one context at a time runs far ahead of egress in 8-flit batches. Its
-  // keystream jobs then take every lane slot, so the mask of the epoch two after one whose MAC
-  // has returned comes late, and that epoch's last flit must wait for it. A stream is five
-  // epochs, so the next stream of the context waits at an epoch of the other parity.
+  // Near the end one context at a time runs far ahead of egress in 8-flit batches, twice on
+  // each of its sets. Key jobs go ahead of data jobs that are not urgent, so these epoch ends
+  // find their masks stored. The last part makes epoch ends wait for their masks instead.
   localparam int MASK_STREAM_BATCHES = 10;
 
   task automatic run_credits();
@@ -1180,7 +1179,7 @@ module biotite_ide_tb;
     egress_rate = 100;
     egress_window = 16;
 
-    // tag masks behind a long keystream lead, twice for every LD on each of its sets
+    // every context far ahead of egress, twice for every LD on each of its sets
     for (int pass = 0; pass < 2; pass++) begin
       // Open epochs are closed first, so that every switch takes effect with the next batch.
       for (int ld = 0; ld < 16; ld++) begin
@@ -1204,6 +1203,76 @@ module biotite_ide_tb;
           if (board.active_set[ld] != stream_set[ld]) board.fail(cycle, $sformatf("credits: LD %0d did not switch", ld));
         end
       end
+    end
+
+    // epoch ends that wait for their tag masks
+    reset_block(8);
+    wait_after_reset();
+    run_late_masks();
+  endtask
+
+  // Every LD but LD 5 runs on set A, and LD 5 on set B (context 21). All 16 LDs take 1-flit
+  // batches in turn at the sustained rate, LD 5 last, so that their epochs end in the same 16
+  // flits and 16 masks fall due together, while the stream leaves the lanes few spare slots.
+  // The scheduler takes due masks lowest context first, so LD 5's comes last. LD 5 then
+  // streams alone, and its epoch after next ends before its mask can be stored. Its second
+  // round ends epochs of the other parity.
+  localparam int LATE_MASK_LD = 5;
+  localparam int LATE_MASK_ROUNDS = 2;
+  localparam int LATE_MASK_ROUND_FLITS = 18 * MIN_EPOCH;
+
+  task automatic run_late_masks();
+    longint start;
+    longint fastest;
+    int batch;
+    int first;
+    int last;
+    logic [3:0] ld;
+
+    // every LD on set B, then every other LD on set A
+    key_lds(0, 15, MIN_EPOCH);
+    for (int other = 0; other < 16; other++) begin
+      if (other != LATE_MASK_LD) void'(stim.push_batch(4'(other), 1));
+    end
+    wait_idle();
+    step(int'(BUSY_WINDOW));
+    for (int other = 0; other < 16; other++) begin
+      if (other != LATE_MASK_LD) void'(stim.install(4'(other), MIN_EPOCH, {$urandom, $urandom}));
+    end
+    wait_idle();
+    step(int'(BUSY_WINDOW));
+    for (int other = 0; other < 16; other++) begin
+      if (other != LATE_MASK_LD) void'(stim.switch_key(4'(other)));
+    end
+    wait_idle();
+
+    // the rounds, each switch taken by the LD's first batch at position 0
+    first = board.data_checked;
+    start = cycle + 1;
+    batch = 0;
+    for (int round = 0; round < LATE_MASK_ROUNDS; round++) begin
+      for (int n = 0; n < LATE_MASK_ROUND_FLITS; n++) begin
+        ld = n < 16 * MIN_EPOCH ? 4'((n + LATE_MASK_LD + 1) % 16) : 4'(LATE_MASK_LD);
+        void'(stim.push_timed_batch(ld, 1, start + FLIT_SPACING * batch, start + LEAD + FLIT_SPACING * batch,
+                                    FLIT_SPACING));
+        batch++;
+      end
+    end
+    wait_idle(8 * batch + 2000);
+
+    // The wait itself is free in the interface note, so it is reported and not judged.
+    if (board.data_checked - first != batch) begin
+      board.fail(cycle, $sformatf("late masks: %0d data flits, expected %0d", board.data_checked - first, batch));
+      return;
+    end
+    fastest = board.data_latency[first];
+    for (int i = first; i < first + batch; i++) begin
+      if (board.data_latency[i] < fastest) fastest = board.data_latency[i];
+    end
+    for (int round = 0; round < LATE_MASK_ROUNDS; round++) begin
+      last = first + (round + 1) * LATE_MASK_ROUND_FLITS - 1;
+      $display("late masks: round %0d, LD %0d's epoch end latency %0d cycles against %0d", round, LATE_MASK_LD,
+               board.data_latency[last], fastest);
     end
   endtask
 

@@ -61,9 +61,11 @@ module counter_write_path (
   output logic [63:0]  job_counter,
   output logic         seg_load,
   output logic [17:0]  seg_block,
-  output logic [5:0]   seg_row,
+  output logic [9:0]   seg_sequence,
   output logic [6:0]   seg_flits,
   input  logic         seg_accept,
+  input  logic         seg_done,
+  output logic         row_freed,
   output logic         key_load,
   output logic         key_mask,
   output logic [4:0]   key_ctx,
@@ -211,9 +213,11 @@ module counter_write_path (
     .job_counter           (job_counter),
     .seg_load              (seg_load),
     .seg_block             (seg_block),
-    .seg_row               (seg_row),
+    .seg_sequence          (seg_sequence),
     .seg_flits             (seg_flits),
     .seg_accept            (seg_accept),
+    .seg_done              (seg_done),
+    .row_freed             (row_freed),
     .key_load              (key_load),
     .key_mask              (key_mask),
     .key_ctx               (key_ctx),
@@ -251,5 +255,15 @@ module counter_write_path (
   // The register file ignores its write address and data while its write enable is low.
   assign ctr_write_address_used = ctr_write_en ? ctr_write_address : 6'd0;
   assign ctr_write_data_used = ctr_write_en ? ctr_write_data : 64'd0;
+
+  // CONFIG AGAINST PIPELINE WRITES
+  // Read by config_position_write only. While the configuration unit owns the counter file,
+  // no counter or position write of the scheduler may be due, since the write mux would drop it.
+  always_comb begin
+    if (cfg_active) begin
+      assert (!u_scheduler.d_valid);
+      assert (!u_scheduler.p_valid);
+    end
+  end
 
 endmodule

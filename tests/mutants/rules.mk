@@ -6,9 +6,9 @@
 MUTANT_BUILD := $(or $(BUILD),build)/mutants
 MUTANT_PROOFS := ghash_launch_age ghash_job_step ghash_carry config_counter_data \
   scheduler_stage_kind lane_last_round lane_slot_load lane_second_beat lane_result_entry \
-  lane_result_latency lane_take_spacing top_lane_contract top_input_valid
+  lane_result_latency lane_take_spacing top_lane_contract top_input_valid config_position_write
 MUTANT_PATCHED := ghash_launch_age ghash_job_step ghash_carry config_counter_data \
-  scheduler_stage_kind lane_second_beat lane_result_entry top_input_valid
+  scheduler_stage_kind lane_second_beat lane_result_entry top_input_valid config_position_write
 
 .PHONY: mutant-proofs mutant-proofs-bad
 mutant-proofs: $(MUTANT_PROOFS:%=mutant-proof-%)

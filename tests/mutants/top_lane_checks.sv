@@ -6,8 +6,9 @@ module top_lane_contract_check (
   input  logic [63:0]  job_counter,
   input  logic         seg_load,
   input  logic [17:0]  seg_block,
-  input  logic [5:0]   seg_row,
+  input  logic [9:0]   seg_sequence,
   input  logic [6:0]   seg_flits,
+  input  logic         row_freed,
   input  logic         key_load,
   input  logic         key_mask,
   input  logic [4:0]   key_ctx,
@@ -35,31 +36,33 @@ module top_lane_contract_check (
   );
 
   job_generator u_job_generator (
-    .clk         (clk),
-    .reset_n     (band_reset_n),
-    .scan_en     (1'b0),
-    .job_key     (job_key),
-    .job_fixed   (job_fixed),
-    .job_counter (job_counter),
-    .seg_load    (seg_load),
-    .seg_block   (seg_block),
-    .seg_row     (seg_row),
-    .seg_flits   (seg_flits),
-    .seg_accept  (),
-    .key_load    (key_load),
-    .key_mask    (key_mask),
-    .key_ctx     (key_ctx),
-    .key_parity  (key_parity),
-    .key_prep    (key_prep),
-    .key_length  (key_length),
-    .key_busy    (),
-    .job_credit  (job_credit),
-    .bc_valid    (beat_valid),
-    .bc_first    (beat_first),
-    .bc_data     (beat_data),
-    .hk_credit   (hk_credit),
-    .length_pop  (length_pop),
-    .length_head ()
+    .clk          (clk),
+    .reset_n      (band_reset_n),
+    .scan_en      (1'b0),
+    .job_key      (job_key),
+    .job_fixed    (job_fixed),
+    .job_counter  (job_counter),
+    .seg_load     (seg_load),
+    .seg_block    (seg_block),
+    .seg_sequence (seg_sequence),
+    .seg_flits    (seg_flits),
+    .seg_accept   (),
+    .seg_done     (),
+    .row_freed    (row_freed),
+    .key_load     (key_load),
+    .key_mask     (key_mask),
+    .key_ctx      (key_ctx),
+    .key_parity   (key_parity),
+    .key_prep     (key_prep),
+    .key_length   (key_length),
+    .key_busy     (),
+    .job_credit   (job_credit),
+    .bc_valid     (beat_valid),
+    .bc_first     (beat_first),
+    .bc_data      (beat_data),
+    .hk_credit    (hk_credit),
+    .length_pop   (length_pop),
+    .length_head  ()
   );
 
   band_broadcast u_band_broadcast (
@@ -74,11 +77,11 @@ module top_lane_contract_check (
     .bc_data    ()
   );
 
-  // A credit reaches the generator's count at the end of its cycle, and the job it allows
-  // passes the generator's beat register and the band register, so its first beat is at the
-  // lane's pins three cycles after the credit at the earliest.
+  // The generator may issue on a credit in the cycle it arrives, and the job then passes the
+  // generator's beat register and the band register, so its first beat is at the lane's pins
+  // two cycles after the credit at the earliest.
   lane_contract #(
-    .CREDIT_DELAY (3),
+    .CREDIT_DELAY (2),
     .CHECK_SENDER (1'b1)
   ) u_contract (
     .clk        (clk),
@@ -119,7 +122,7 @@ module top_input_valid_check (
 
   // The top's own credit loop, as top_lane_contract proves it.
   lane_contract #(
-    .CREDIT_DELAY (3)
+    .CREDIT_DELAY (2)
   ) u_contract (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -206,7 +209,6 @@ module top_input_valid_check (
   assign credit_tokens = 4'(u_contract.credits)
                          + 4'(u_contract.credit_history[1])
                          + 4'(u_contract.credit_history[2])
-                         + 4'(u_contract.credit_history[3])
                          + 4'(u_contract.outstanding);
   assign lane_jobs = 4'(u_lane0.beat_valid && u_lane0.beat_first)
                      + 4'(u_lane0.beat_valid && !u_lane0.beat_first)

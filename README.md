@@ -70,7 +70,7 @@ estimates.
 | throughput, batches of 48 to 64 flits, 2 or 16 LDs, E = 16 or 64 | at most 4,000 cycles per 1,000 flits, no late flit | 4,000 and no late flit in all seven rows (frozen RTL: up to 5,568 and 1,041 late) | bench `test=long`, `make throughput-loads` on 0ae1ae8 (runs/job_queue_change.rst) |
 | throughput with a key install in the stream | 4,000 plus the preparation's GHASH stop (27 cycles, 7 slots) and the install's own slot: 4,032 | 4,032 at every install point tried (frozen RTL: 4,295 and 4,552) | bench `test=install` on 0ae1ae8 |
 | preparation time beside 64-flit batches | ready within 200 cycles | read ready 77 cycles after the install's response (frozen RTL: not ready after 270) | bench `test=install` on 0ae1ae8 |
-| bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 85%, lane 90% and 95%, GHASH 100% and 90%; 13 of the 13 survivors proved equivalent by SBY (`make mutant-proofs`, top 15 by k-induction); top 91 caught by the workload's descriptor burst; top 99 listed (it starts a config a cycle earlier, which no document bounds) | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 3` on 49f156e with the benches of this landing) |
+| bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80% on the job queue RTL, lane 90% and 95%, GHASH 100% and 90%; top survivors 1, 12, 15, 94 and 96 proved equivalent and 100 checked by SBY, 91 and 100 listed as timing only, 0 caught by the credits run | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 2` with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -2.9 ps (TNS -20.6 ps), hold +0.7 ps, 46,164 cells, on the job queue RTL | T21 (runs/job_queue_change.rst) |
@@ -161,8 +161,13 @@ Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
   run only on placed partition netlists and stand-in layouts, not on a routed top.
 - The assertion that a context's in-flight sum never wraps has not been seen to fail: no bench
   load drives one context past 127 flits.
-- The mutant proofs of the top (`make mutant-proofs`) on the new job generator and credit loop,
-  and the new top survivors 0, 91 and 100 of the run on 0ae1ae8.
+- Mutant proofs: every proof passed in its last run on the new RTL, but no single `make
+  mutant-proofs` run passed as a whole (`lane_second_beat` timed out twice at 30 minutes on the
+  loaded machine). Top mutants 91 and 100 are listed as timing only (runs/function_checks.rst).
+- The top's global route on the new RTL stopped in its repair with RSZ-3006 (a buffer that
+  could not be inserted before the loads of one net); the tree stage before it reads -59.6 ps
+  and hold -122.7 ps, as the old RTL's tree stage did before its global-route repair. Not
+  diagnosed yet.
 - The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a

@@ -2,9 +2,12 @@
 
 Sign-off's mutant check leaves survivors that no test within the interface note can reach.
 These SBY proofs show, for each such survivor, that the mutant behaves exactly as the design
-does. `make mutant-proofs` runs them and `make mutant-proofs-bad` runs each one again on a
-patch that must make it fail. Both run outside CI. The first takes about 20 minutes, most of it
-in `config_counter_data` and `lane_second_beat`, and the second under a minute.
+does. `config_position_write` is the exception: it answers a survivor that starts a config a
+cycle early, which moves the response, and proves that no counter file write is lost by it.
+`make mutant-proofs` runs the proofs and `make mutant-proofs-bad` runs each one again on a
+patch that must make it fail. Both run outside CI. On a quiet machine the first takes about
+20 minutes, most of it in `config_counter_data` and `lane_second_beat`, and the second under a
+minute. `lane_second_beat` is slow under load and can reach its 30-minute time-out.
 
 ## How a proof is built
 
@@ -15,6 +18,7 @@ in `config_counter_data` and `lane_second_beat`, and the second under a minute.
   design never leaves the design's path.
 - Check: an assertion on the design as it is. It either states that the mutated expression
   equals the original in every reachable state, or it proves a fact that a miter assumes.
+  `config_position_write` asserts a rule of the design on the mutant copy instead.
 
 Every proof starts from all flops at zero, as sign-off's own equivalence proofs do, with
 `scan_en` at 0. The kit's clock gate cell is replaced by `icg_model.v`, and
@@ -29,7 +33,7 @@ that the induction step needs, and the same run proves them:
 
 - the shadow's entries, pointers and first-beat flag equal lane 0's, and so does its entry 1
   flag, and its entry 0 flag too while the read pointer is at entry 0;
-- the sender's credits, the three credits in the delay and the contract's outstanding jobs add
+- the sender's credits, the two credits in the delay and the contract's outstanding jobs add
   up to 2;
 - out of reset, the outstanding jobs are those in lane 0's beat register, its valid entries and
   its credit flop;
@@ -53,8 +57,9 @@ With them, the induction step holds at a length of 17 cycles.
 | `lane_result_entry` | lane and top: output queue entry 0 loaded by every result | miter of `lane_output_queue`, results 14 cycles after a take, takes spaced | write index inverted in `entry_load` |
 | `lane_result_latency` | for `lane_result_entry`: every result 14 cycles after its take | check, any input | 13 rounds |
 | `lane_take_spacing` | for `lane_result_entry`: no take with two others in the 3 cycles before it | check, lane contract | credit returned a cycle early |
-| `top_lane_contract` | for the top's lane survivors: the job generator and band register keep the lane contract, first beats 3 or more cycles after their credit | check | three lane credits after reset |
+| `top_lane_contract` | for the top's lane survivors: the job generator and band register keep the lane contract, first beats 2 or more cycles after their credit | check | three lane credits after reset |
 | `top_input_valid` | top: lane 0's input queue keeps entry 0 on a take from it and clears it on a take from entry 1 | shadow of `lane_input_queue`, lane contract with the top's credit delay, k-induction | entries never cleared by a take |
+| `config_position_write` | top: `p_valid` left out of `cfg_drained` | check on the mutant: the configuration unit never owns the counter file while a counter or position write of the scheduler is due | `d_valid` left out as well |
 
 ## Environment rules
 
@@ -72,10 +77,14 @@ With them, the induction step holds at a length of 17 cycles.
   `top_lane_contract` proves the sender's rules on the top's own logic and assumes the lane's.
   Each side's rule in a cycle depends only on the other side's behaviour in earlier cycles, so
   the two proofs together cover the pair.
-  With `CREDIT_DELAY` 0 the credit may be used in the cycle it comes back, and with 3 it is the
-  top's credit loop.
+  With `CREDIT_DELAY` 0 the credit may be used in the cycle it comes back. With 2 it is the
+  top's credit loop: the job generator issues on a credit in the cycle it arrives, and the
+  first beat passes the generator's beat register and the band register, so it reaches the
+  lane's pins two cycles after the credit. A contract with 3 fails on this job generator.
+  `top_input_valid` rests on that loop: with `CREDIT_DELAY` 0 or 1 and its invariants left out,
+  bounded runs find the mutant at steps 29 and 30.
 - `ghash_launch_age`, `ghash_job_step`, `config_counter_data`, `lane_last_round`,
-  `lane_slot_load` and `lane_result_latency` hold for any input.
+  `lane_slot_load`, `lane_result_latency` and `config_position_write` hold for any input.
 
 ## Files
 
@@ -86,7 +95,7 @@ With them, the induction step holds at a length of 17 cycles.
 | `NAME_bad.patch` | `patch -p1` on `variant/` | the change that must make the proof fail |
 | `icg_model.v` | `read_verilog` | the clock gate cell's function |
 | `ghash_carry.sv`, `scheduler_stage_kind.sv`, `lane_result_entry.sv` | `read_verilog -formal` | environments around a Yosys miter |
-| `counter_write_path.sv` | `read_slang` | the configuration unit and the scheduler, connected as in `biotite_ide` |
+| `counter_write_path.sv` | `read_slang` | the configuration unit and the scheduler, connected as in `biotite_ide`, and the check of `config_position_write`, which `config_counter_data` reads with the assertions ignored |
 | `lane_environment.sv`, `lane_checks.sv`, `top_lane_checks.sv` | `read_slang` | lane contract, checks and shadows |
 
 A proof leaves its status in `build/mutants/NAME/NAME/status`. The witness reader cannot name
