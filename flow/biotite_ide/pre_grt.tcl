@@ -3,6 +3,17 @@
 # edges at GHASH's pin edge, with 23% of the resources in use over the die.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
+# PIN ACCESS
+# The global route runs without the detailed router's pin access. With it, the first route on
+# the job queue RTL stopped after the timing repair, in the legalisation's parasitics update:
+# the router's incremental pin access had lost a repaired cell (DRT-9419, "Inst _43789_ not
+# found in insts_set_"). Without it the global router takes its own pin positions, and the
+# detailed route computes access once for the final cells.
+rename pin_access ""
+proc pin_access {args} {
+  puts "pin_access skipped before the global route"
+}
+
 # CLOCK TREE, THEN REPAIR
 # The flow's repair after the global route starts with repair_design_helper, on the global
 # route's parasitics. Ahead of it the tree is levelled again on those parasitics
