@@ -321,9 +321,9 @@ Found by the bench after the reviews
        stays full and the scheduler always holds a segment, so a mask waited 1,898 cycles and
        the epoch ends behind it waited: the worst 1,000 flits took 4,295 cycles.
      - high
-     - Fixed with B1 and B2. The worst 1,000 flits now take 4,032 cycles at every install point
-       tried: 4,000, seven GHASH slots for the 27-cycle stop and one for the install's own flit
-       (see Budgets, Throughput, in the plan).
+     - Fixed with B1 and B2. The worst 1,000 flits now take 4,032 cycles with the install alone:
+       4,000, seven GHASH slots for the 27-cycle stop and one for the install's own flit (see
+       Budgets, Throughput, in the plan). A config right behind the install costs more (B5).
      - sign-off bench ``+test=install``
    * - B4
      - A ``KEY_INSTALL`` next to two 64-flit batches. A preparation's jobs took only the stage
@@ -334,6 +334,18 @@ Found by the bench after the reviews
        every data job that is not urgent at the lanes. The set is ready about 80 cycles after
        the install.
      - sign-off bench ``+test=install``
+   * - B5
+     - A config flit right behind a ``KEY_INSTALL`` that starts a preparation. It starts only
+       when the preparation's three jobs have left stage A, and they are issued after the
+       urgent data jobs of the batches in progress, so it is answered up to 62 cycles after the
+       install's response. In the sustained load of B3 the worst 1,000 flits take 4,043 to
+       4,052 cycles with a STATUS behind the install, 4,063 to 4,072 with a second install, and
+       4,035 and 4,039 where the ``KEY_SWITCH`` comes one or two flits after the install.
+     - low
+     - Not fixed. The interface note gives the wait. The cost stays within the 17 GB/s that
+       the block offers against the link's 15, and falls only on a config right behind an
+       install.
+     - runs/config_wait.rst; sign-off bench ``+test=install +install_after=599`` (fails)
 
 Review of the job queue change
 ------------------------------

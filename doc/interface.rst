@@ -265,7 +265,10 @@ Config flits are executed in ingress order when they reach the head of the ingre
 at a point between two batches in the scheduler's order. A config flit waits at the head of
 the ingress FIFO for the scheduler's next batch boundary, up to about 25 cycles behind a
 64-flit batch, or longer while the batch in progress waits for the preparation of a set that
-it switches to, and later flits wait with it. ``D`` in the response is the number
+it switches to, and later flits wait with it. A config flit right behind one that starts a
+preparation also waits until the preparation's jobs have left the scheduler, up to about 62
+cycles after that one's response, because those jobs are issued after the urgent data jobs of
+the batches in progress. ``D`` in the response is the number
 of descriptors whose batches the scheduler had completely scheduled at that point, so the
 config acts on batches ``D`` and later and not on earlier ones. The scheduler runs ahead of
 the data, so batches whose flits follow the config flit on ingress may already be scheduled.

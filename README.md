@@ -68,7 +68,7 @@ estimates.
 | throughput, 1-flit batches, LD change at every batch | at most 4,000 cycles per 1,000 flits | 4,000 with descriptors at the flit rate, with the queue kept full and with descriptors 3 cycles apart (4,292 on the frozen RTL) | bench `test=workload`, `make throughput-checks` on 0ae1ae8 |
 | flits that wait for keystream (41-cycle lead) | 0 | 0 in every workload, burst and long-batch run (303 on the frozen RTL under the descriptor burst) | bench `test=workload` and `test=long` on 0ae1ae8 |
 | throughput, batches of 48 to 64 flits, 2 or 16 LDs, E = 16 or 64 | at most 4,000 cycles per 1,000 flits, no late flit | 4,000 and no late flit in all seven rows (frozen RTL: up to 5,568 and 1,041 late) | bench `test=long`, `make throughput-loads` on 0ae1ae8 (runs/job_queue_change.rst) |
-| throughput with a key install in the stream | 4,000 plus the preparation's GHASH stop (27 cycles, 7 slots) and the install's own slot: 4,032 | 4,032 at every install point tried (frozen RTL: 4,295 and 4,552) | bench `test=install` on 0ae1ae8 |
+| throughput with a key install in the stream | 4,000 plus the preparation's GHASH stop (27 cycles, 7 slots) and the install's own slot: 4,032 | 4,032 at install points 100 to 2,500 except 598 and 599, where the KEY_SWITCH comes right behind the install (4,035 and 4,039, misses); with a STATUS right behind the install 4,043 to 4,052, with a second KEY_INSTALL 4,063 to 4,072 (frozen RTL, install alone: 4,295 and 4,552) | bench `test=install` on 0ae1ae8; runs/config_wait.rst on 3d14b28 |
 | preparation time beside 64-flit batches | ready within 200 cycles | read ready 77 cycles after the install's response (frozen RTL: not ready after 270) | bench `test=install` on 0ae1ae8 |
 | bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80% on the job queue RTL, lane 90% and 95%, GHASH 100% and 90%; top survivors 1, 12, 15, 94 and 96 proved equivalent and 100 checked by SBY, 91 and 100 listed as timing only, 0 caught by the credits run | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 2` with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
@@ -159,6 +159,12 @@ Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
   hand-off views have to be run again. Every routed top figure in the table is of af95aaa's RTL.
 - The shift mode's `scan_en` timing and north's final-layout checks and flat timing have been
   run only on placed partition netlists and stand-in layouts, not on a routed top.
+- A config flit right behind a KEY_INSTALL that starts a preparation waits for the
+  preparation's jobs, up to 62 cycles after the install's response (runs/config_wait.rst,
+  design review B5). In the sustained load it costs 4,043 to 4,072 cycles per 1,000 flits
+  against the 4,032 allowed for an install, and the sign-off bench's `+test=install` fails at
+  `+install_after=598` (4,035) and `599` (4,039), where the KEY_SWITCH comes right behind the
+  install. Its runs in CI and sign-off use the install point 300, which passes.
 - The assertion that a context's in-flight sum never wraps has not been seen to fail: no bench
   load drives one context past 127 flits.
 - Mutant proofs: every proof passed in its last run on the new RTL, but no single `make
