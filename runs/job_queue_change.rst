@@ -104,6 +104,39 @@ The top's synthesis gives 38,192 cells (32,855 before), within 1.5 times the pla
 Utilization is 65.0%. The figures rest on the partitions' placed views and the SRAMs'
 typical-only views, so they are estimates.
 
+Layout
+------
+
+C13 builds the tree on T21 and routes it globally, and R8 routes C13 in detail and runs the
+final steps (threshold swap, GDS). Two stops in the global route's repair came first:
+
+- ``[ERROR RSZ-3006] Failed to insert buffer before loads for net net6743``. The net is
+  ``scan_en`` behind its input buffer, with 24 loads: six scan enable buffers, ``u_lane0`` and
+  the test enables of 16 top clock gates, four of them new in the job queue. The repair holds
+  every clock driver dont_touch (flow/lib/clock_hold.tcl), clock gates included, and a
+  dont_touch load bars buffering in front of it. The gates are dont_use, so they are now left
+  free; their masters are recorded and compared after the repair (44 watched).
+- ``[ERROR DRT-9419] Inst _43789_ not found in insts_set_``, after the timing repair, in the
+  legalisation's parasitics update. The detailed router's incremental pin access had lost a
+  repaired NOR2. A pin swap and a threshold swap of that cell by hand, in a session of their
+  own, did not reproduce it. The global route now runs without ``pin_access``.
+
+=====  ===================================  ========  =======  ======  ======  ========
+run    stage                                WNS (ps)  TNS      hold    cells   overflow
+=====  ===================================  ========  =======  ======  ======  ========
+C13    tree, before its repair              -59.6     -1493.5  -122.7  53,446
+C13    global route, levelled               -105.0             -61.8
+C13    global route, after repair           -3.0      -3.0     +0.9    56,710  none
+R8     detailed route (0 markers)           -20.1     -87.6    -13.5   56,710
+R8     final, after the threshold swap      +13.9     0.0      -13.5   56,710
+=====  ===================================  ========  =======  ======  ======  ========
+
+The global route uses 19.6% of the resources (M2 27.9%, M3 22.4%, M4 26.7%). Its repair took
+68 minutes, most of it in hold repair, whose worst endpoint stayed at ``u_ksb_b.u_macro/wd_in``
+with the keystream buffers' extra 35 ps of uncertainty. The detailed route took 78 minutes on
+14 threads and ended with no marker in its 16th iteration. The figures are the flow's own
+reports at SS for setup and FF for hold.
+
 Not checked
 -----------
 
