@@ -107,7 +107,10 @@ typical-only views, so they are estimates.
 Layout
 ------
 
-C13 builds the tree on T21 and routes it globally, and R8 routes C13 in detail and runs the
+T22 places the top again on 5408039, which changes only how the job queue's entry enables are
+written (for Icarus): -37.5 ps (TNS -444.0 ps), hold +0.7 ps, 46,203 cells, its worst paths
+chain tails into ``scan_out[18]`` and ``scan_out[19]``. C13 builds the tree on T22 and routes it
+globally, and R8 routes C13 in detail and runs the
 final steps (threshold swap, GDS). Two stops in the global route's repair came first:
 
 - ``[ERROR RSZ-3006] Failed to insert buffer before loads for net net6743``. The net is

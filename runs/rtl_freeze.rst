@@ -1,11 +1,16 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit af95aaa, its last change. Every run from T10 on, and both
-partitions' signed-off layouts (G9, L13), are built from it. A later change to rtl/ needs a
-reason from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit 5408039, its last change. The partitions' RTL has not changed since
+af95aaa, the first freeze, from which both partitions' signed-off layouts (G9, L13 and their
+rebuilds G13, L18) are built. The top's RTL changed after that freeze in 8bd2d5b, 0ae1ae8 and
+5408039, because the top bench found loads under which it missed the throughput requirement and
+the preparation time (job_queue_change.rst). T21 is of 0ae1ae8; T22, C13, R8 and every later
+top run are built from 5408039; T10 to T20 and the routed tops R5 to R7, E13 to E15 and N1 to
+N5 are of af95aaa's RTL. A later change to rtl/ needs a reason from a report, a review finding
+or a failing test, named in its commit.
 
-The last RTL changes before the freeze came from the top's placement runs T6 to T10
+The last RTL changes before the first freeze came from the top's placement runs T6 to T10
 (runs/biotite_ide_placement.rst): registered crossings between the front end and the back end,
 a reset register per region, the one-cycle-old mask-ready copy at egress with its assertion,
 and the config control fields copied from the head in idle cycles. Their function checks are
@@ -32,6 +37,6 @@ The top's outline is 1.5006:1. Its seven channels, from the floorplan log of T13
   channel u_lane1                  u_lane2                    2.36 um
   channel u_lane2                  u_lane3                    2.36 um
 
-What stays open at the freeze: the top has not passed its sign-off (its clock tree does not
+What stayed open at the first freeze: the top has not passed its sign-off (its clock tree does not
 hold its balance after routing, runs/biotite_ide_clock.rst), and the top's own cells are about
 30,700 against 30,000 (signoff/pending).

@@ -120,7 +120,8 @@ T20  biotite_ide  placement of the third rebuild    -3.1       -19.6    0.5     
 T21  biotite_ide  placement on the job queue RTL    -2.9       -20.6    0.7                    8162  46164
 G13  ghash_unit   rebuild, sign-off, scan_en timed  26.5       0.0      4.7               0    5193  34351
 L18  cipher_lane  rebuild, sign-off, scan_en timed  15.3       0.0      7.1               0    6899  57235
-C13  biotite_ide  T21 tree, repaired at GRT         -3.0       -3.0     0.9     0              9464  56710
+T22  biotite_ide  placement on 5408039's RTL        -37.5      -444.0   0.7                    8179  46203
+C13  biotite_ide  T22 tree, repaired at GRT         -3.0       -3.0     0.9     0              9464  56710
 R8   biotite_ide  C13 routed, final (flow report)   13.9       0.0      -13.5             0    9464  56710
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
@@ -213,7 +214,9 @@ replaced machine, in two pieces (clean_rebuild.rst): G12 and L17 have the same f
 and DEFs as G9 and L13, their sign-off runs pass again with G9's and L13's figures, and T20 is
 the top's placement with T19's figures.
 T21 places the top on the RTL of 0ae1ae8, with the job queue (job_queue_change.rst).
-C13 and R8 build the tree, global route, detailed route and final steps on T21 with the
+T22 places the top again on 5408039, whose job generator decodes its entry enables at module
+level for Icarus; its worst paths are chain tails into ``scan_out[18]`` and ``scan_out[19]``.
+C13 and R8 build the tree, global route, detailed route and final steps on T22 with the
 scripts of 4c132cd (job_queue_change.rst, Layout); R8's figures are the flow's own reports.
 G13 rebuilds GHASH on a fourth machine from the scripts of df56fb6 and signs it off (``signoff
 run signoff/ghash_unit.toml -j 3 --record``: SIGNOFF PASS, 28 checks, 18 min) with the shift
