@@ -18,15 +18,16 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 
 ## Status
 
-The RTL changed after its freeze (0ae1ae8, runs/job_queue_change.rst): the top bench found
-loads within the interface note under which the frozen RTL missed the throughput requirement
-(long batches, a key install in the stream, a descriptor burst) and the preparation time.
-With a job queue in front of the job generator, keystream rows taken per job and a new job
-priority, every one of them passes. The partitions' RTL did not change. Every top layout
-named below (R5 to R7, E13 to E15, N1 to N5) is of the RTL of af95aaa, so the top must be
-laid out and signed off again on the new RTL; its placement T21 is the first step. The
-revision `north` has no signed-off layout, and no single `make signoff` run from a clean
-checkout has reached the end, so the block is not released.
+The RTL is frozen at 5408039 (runs/rtl_freeze.rst). The top's scheduler and job generator
+changed after the first freeze (af95aaa), because the top bench found loads within the
+interface note under which that RTL missed the throughput requirement (long batches, a key
+install in the stream, a descriptor burst) and the preparation time; with a job queue in
+front of the job generator, keystream rows taken per job and a new job priority, every one of
+them passes (runs/job_queue_change.rst). The partitions' RTL did not change. The top on the
+new RTL is placed (T22), routed with no overflow and no marker (C13, R8) and in its timing
+ECO; it has no sign-off yet. Every other routed top named below (R5 to R7, E13 to E15, N1 to
+N5) is of af95aaa's RTL. The revision `north` has no signed-off layout, and no single `make
+signoff` run from a clean checkout has reached the end, so the block is not released.
 
 - This session's machine (a fourth, with an empty build folder) rebuilt GHASH (G13) from
   0ae1ae8's scripts; its timing equals G9's (setup +26.5 ps, hold +4.7 ps at the flow's final
@@ -40,11 +41,12 @@ checkout has reached the end, so the block is not released.
   enable, and `make signoff` runs the final-layout checks and flat timing on north with
   north's own SDCs. Neither has run on a routed layout yet.
 
-Figures are from the runs named in the last column (records in runs/). The RTL was frozen at
-commit af95aaa (runs/rtl_freeze.rst); 827b5cb arms the top's assertions after a reset in
+Figures are from the runs named in the last column (records in runs/). The RTL was first
+frozen at commit af95aaa (runs/rtl_freeze.rst); 827b5cb arms the top's assertions after a reset in
 simulation-only code, and 8bd2d5b and 0ae1ae8 change the top's scheduler and job generator
-(runs/job_queue_change.rst), on which T21, G13 and the bench figures marked 0ae1ae8 were run.
-Every other top run below is of af95aaa's RTL. L13
+(runs/job_queue_change.rst), on which T21, G13 and the bench figures marked 0ae1ae8 were run;
+5408039 writes the job queue's entry enables for Icarus, and T22, C13 and R8 are of it, on
+the scripts of 4c132cd. Every other top run below is of af95aaa's RTL. L13
 ran on the scripts of 1340ef2; T13, C5 and R1 on those of 8f5c07b (T10 and T12 on those of
 af95aaa and later record commits); R2 on those of 1d209de; C8 on those of caf4605 (its tree
 stage on b5d5360, whose tree-stage files are the same); R3, T14 to T17, G10 and L14 on those of
@@ -73,9 +75,9 @@ estimates.
 | bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80% on the job queue RTL, lane 90% and 95%, GHASH 100% and 90%; top survivors 1, 12, 15, 94 and 96 proved equivalent and 100 checked by SBY, 91 and 100 listed as timing only, 0 caught by the credits run | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 2` with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
-| `biotite_ide` placed timing | worst slack no worse than -47 ps | -2.9 ps (TNS -20.6 ps), hold +0.7 ps, 46,164 cells, on the job queue RTL | T21 (runs/job_queue_change.rst) |
-| `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 18.8% of resources | C10 (runs/biotite_ide_route.rst) |
-| `biotite_ide` timing at the global route | on the way to SIGNOFF PASS | setup +3.4 ps, hold +4.7 ps, 48,674 cells, after levelling and repair there, with a copy of each shared gate for the region that feeds it (C10: -46.5 ps, +7.2 ps, 47,971 cells) | C11 (runs/biotite_ide_final.rst) |
+| `biotite_ide` placed timing | worst slack no worse than -47 ps | -37.5 ps (TNS -444.0 ps), hold +0.7 ps, 46,203 cells, on 5408039 (T21 on 0ae1ae8: -2.9 ps) | T22, T21 (runs/job_queue_change.rst) |
+| `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 19.6% of resources, on 5408039 | C13 (runs/job_queue_change.rst) |
+| `biotite_ide` timing at the global route and detailed route | on the way to SIGNOFF PASS | C13 at the global route: setup -3.0 ps, hold +0.9 ps, 56,710 cells; R8 routed with 0 markers, +13.9 ps setup and -13.5 ps hold after its final steps (flow reports, before the ECO), on 5408039 | C13, R8 (runs/job_queue_change.rst) |
 | `biotite_ide` timing at sign-off | SIGNOFF PASS | E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
 | `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E15: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 148, 14, 4 and 0 markers listed at two gcell sizes; sign-off's routing check finds no violation (E14: 1, E13: 107) | E15, E14, E13 (runs/biotite_ide_eco.rst) |
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N5 on E14: 546 pins on the north edge from 292.4 to 414.8 um, setup -4.7 ps (on `scan_out` paths, estimated) and hold +10.0 ps at its repair, 6,062 nets routed again; six route rounds end at 12 markers against clock trunk nets; no sign-off (N1 to N4 routed the moved nets from the base's guides) | N5, N1 (runs/biotite_ide_north.rst) |
@@ -110,7 +112,7 @@ Closed:
 - Murphi models of the messages and of the scheduler's counter pipeline (`make model`), the
   Python reference model (model/), checked against the FIPS-197 AES-256 example and the
   AES-256 GCM test cases of McGrew and Viega.
-- Full-size RTL of every level, frozen at af95aaa; self-checking benches at every level with
+- Full-size RTL of every level, frozen at 5408039 (the partitions' since af95aaa); self-checking benches at every level with
   100% line and branch coverage and the mutant scores above; all 13 survivors that change a
   specified cycle proved equivalent (`make mutant-proofs`, each proof with a bad patch that must fail).
 - The top's RTL assertions wait for a reset of the specified minimum length (827b5cb), so a run
@@ -154,9 +156,10 @@ Closed:
 
 Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
 
-- The top on the RTL of 0ae1ae8: T21 is placed; its tree, routes, timing ECO and whole
+- The top on the RTL of 5408039: R8 is routed (no overflow at C13, 0 markers) and its final
+  steps give +13.9 ps setup and -13.5 ps hold in the flow's reports; its timing ECO, whole
   sign-off, the revision north on it, flat timing, scan shift, the final-layout checks and the
-  hand-off views have to be run again. Every routed top figure in the table is of af95aaa's RTL.
+  hand-off views have to be run. Every signed-off top figure in the table is of af95aaa's RTL.
 - The shift mode's `scan_en` timing and north's final-layout checks and flat timing have been
   run only on placed partition netlists and stand-in layouts, not on a routed top.
 - A config flit right behind a KEY_INSTALL that starts a preparation waits for the
@@ -170,10 +173,9 @@ Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
 - Mutant proofs: every proof passed in its last run on the new RTL, but no single `make
   mutant-proofs` run passed as a whole (`lane_second_beat` timed out twice at 30 minutes on the
   loaded machine). Top mutants 91 and 100 are listed as timing only (runs/function_checks.rst).
-- The top's global route on the new RTL stopped in its repair with RSZ-3006 (a buffer that
-  could not be inserted before the loads of one net); the tree stage before it reads -59.6 ps
-  and hold -122.7 ps, as the old RTL's tree stage did before its global-route repair. Not
-  diagnosed yet.
+- The global route runs without the detailed router's pin access, since with it the repair's
+  legalisation stopped with DRT-9419 on C13's first try; the cause inside the router was not
+  found (a pin swap and a threshold swap of the cell by hand did not reproduce it).
 - The project's flat timing on E15: func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s
   first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both passed
   by sign-off (E14: -5.2 and -0.3 ps). The first was read on E14: `scan_in[27]`'s input buffer (`BUFx2`) drives 37.8 fF with a
