@@ -140,6 +140,21 @@ with the keystream buffers' extra 35 ps of uncertainty. The detailed route took 
 14 threads and ended with no marker in its 16th iteration. The figures are the flow's own
 reports at SS for setup and FF for hold.
 
+Sign-off's timing checks on R8 before its ECO (``signoff run signoff/biotite_ide.toml -D
+top_variant=base --only corners,parasitics,slack,clocks,electrical -j 3``) agree with them:
+in the functional mode setup +13.9 ps at SS, hold +3.9 ps at SS and -13.5 ps at FF, where 22
+of 27,080 endpoints miss (worst ``u_lane3/ks_data[60]`` into ``u_keystream_return``). One pin
+is over its slew limit (``wire6903/A``, 331 ps against 320 at SS) and one over its
+capacitance limit (``_46784_/Y``, 23.6 fF against 23.04). These are what the timing ECO
+repairs; its first route round left 145 markers, and the ECO had not finished when this
+record was written.
+
+.. image:: biotite_ide_r8.png
+   :width: 60%
+
+R8's GDS drawn by flow/lib/layout_picture.py: the four lanes along the south edge, GHASH and
+the top's SRAMs along the north.
+
 Not checked
 -----------
 
