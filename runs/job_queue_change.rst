@@ -146,8 +146,12 @@ in the functional mode setup +13.9 ps at SS, hold +3.9 ps at SS and -13.5 ps at 
 of 27,080 endpoints miss (worst ``u_lane3/ks_data[60]`` into ``u_keystream_return``). One pin
 is over its slew limit (``wire6903/A``, 331 ps against 320 at SS) and one over its
 capacitance limit (``_46784_/Y``, 23.6 fF against 23.04). These are what the timing ECO
-repairs; its first route round left 145 markers, and the ECO had not finished when this
-record was written.
+repairs. The clocks check also fails on port skew: three of 1,139 port registers are late,
+the worst ``u_ingress_fifo.head_flit[339]`` by 60.0 ps at SS, 67.2 ps at TT and 70.3 ps at FF
+against 47.15 ps. The ECO's port-skew step, which bypasses delay buffers above the leaves of
+late port registers, listed none on R8, so the ECO as written does not mend this. The ECO's
+repair added 13 buffers for slew and capacitance and 367 hold buffers; its route rounds left
+145 and then 9 markers, and it was stopped in its third round at the end of the session.
 
 .. image:: biotite_ide_r8.png
    :width: 60%

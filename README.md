@@ -157,7 +157,10 @@ Closed:
 Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
 
 - The top on the RTL of 5408039: R8 is routed (no overflow at C13, 0 markers) and its final
-  steps give +13.9 ps setup and -13.5 ps hold in the flow's reports; its timing ECO, whole
+  steps give +13.9 ps setup and -13.5 ps hold, and sign-off's timing checks agree, with one
+  slew and one capacitance pin over and port skew 60.0 ps at SS against 47.15 ps on three
+  ingress FIFO head registers, which the ECO's port-skew step does not list
+  (runs/job_queue_change.rst); its timing ECO (stopped in its third route round), whole
   sign-off, the revision north on it, flat timing, scan shift, the final-layout checks and the
   hand-off views have to be run. Every signed-off top figure in the table is of af95aaa's RTL.
 - The shift mode's `scan_en` timing and north's final-layout checks and flat timing have been
