@@ -7,10 +7,10 @@ It comes in two revisions: the base, with today's port budgets, and ``north``, w
 channel on the north edge and the link layer's tighter budgets. These notes give what the chip
 top needs to place, connect, time and test it.
 
-The base is signed off: its layout E15, the timing ECO of R7, passes the whole sign-off in
-both modes (SIGNOFF PASS, 29 checks), as do the two partitions. The revision ``north`` has no
-signed-off layout yet. The figures below are E15's unless a line says otherwise, and the README
-lists what is open.
+The base on the RTL of 5408039 has no signed-off layout yet. E15, the last signed-off layout,
+is of af95aaa's RTL, before the scheduler change, and its figures below show what the flow
+reached there. The revision ``north`` has no signed-off layout yet. The figures below are
+E15's unless a line says otherwise, and the README lists what is open.
 
 What make delivers
 ------------------
@@ -34,9 +34,9 @@ folder              files                                 notes
 ``ghash_unit/``     netlist, SPEF                         in both revisions
 ==================  ====================================  ======================================
 
-The base's hand-off was built from E15 and read back (HANDOFF CHECK PASS, 3 minutes); the
-Makefile builds it from the timing ECO's layout, the flow variant ``eco``. ``north``'s has not
-been built.
+The base's hand-off was built from E15 and read back (HANDOFF CHECK PASS, 3 minutes); E15's
+views are of af95aaa's RTL, not of the frozen RTL of 5408039. The Makefile builds the hand-off
+from the timing ECO's layout, the flow variant ``eco``. ``north``'s has not been built.
 
 The project's SDCs take the port budgets from the mean clock arrival at the registers, with
 the sign-off command's own procedures (``at_mean_arrival``). The hand-off does not copy them.
