@@ -18,6 +18,20 @@
 # delay buffers (clk_balance_*, clk_level_*) with a single load are taken. A port register
 # earlier than the window cannot be fixed here and is reported. flow/lib/eco.tcl bypasses the
 # listed buffers (ECO_CLOCK_BYPASS) and routes their nets again with the rest of the ECO.
+#
+# A leaf can also be late with no levelling buffer above it. On R8 the ingress FIFO's head
+# registers at the ends of scan chains (port registers, since each drives a scan_out port) hung
+# on leaves 63 to 70 ps late at FF: their gated clock's level-two buffer drives one repair
+# buffer from the tree's wire repair, which drives nine leaves over 130 um of routed wire on M4
+# to M6 from the east end of their span, and the far leaves' inputs see a 229 ps slew and 76 ps
+# of wire delay. The leaves beside them, on the other branches of the same gated clock, are
+# within a few ps of the mean. A late port register that its chain cannot bring in is therefore
+# moved to the nearest leaf of the same gated clock, reached from the same clock gate or root
+# through buffers alone, so that the register's clock is the same signal: a leaf within
+# ECO_PORT_SKEW_REACH_UM of the register whose own registers all lie within the window less
+# 10 ps, and which then drives no more registers than the most loaded leaf of that clock does
+# now. A port register with no such leaf is reported unfixed. flow/lib/eco.tcl moves the listed
+# clock pins (ECO_CLOCK_MOVE); both leaf nets are routed again with the rest of the ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir ../$::env(ECO_SOURCE)
 load_design $source_dir/6_final.odb $source_dir/6_final.sdc
@@ -129,6 +143,7 @@ puts $report [format "worst_offset_ps %.1f" $worst]
 
 set bypass {}
 set unfixed 0
+set unfixed_leaves {}
 dict for {name offset} $late_leaves {
   set leaf [$block findInst $name]
   set net [[$leaf findITerm A] getNet]
@@ -150,16 +165,132 @@ dict for {name offset} $late_leaves {
   }
   if {$left > $window} {
     incr unfixed
+    dict set unfixed_leaves $name [expr {$offset - $left}]
     puts $report [format "unfixed leaf %s offset_ps %.1f" $name $left]
   }
 }
 puts $report "late_leaves [dict size $late_leaves]"
 puts $report "bypassed [llength $bypass]"
 puts $report "unfixed_leaves $unfixed"
+
+# LEAVES OF THE SAME GATED CLOCK
+# A leaf's root is the first pin above it that is not the output of a one-input buffer: a clock
+# gate's output or the clock port's net driver.
+proc is_buffer {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  expr {$inputs == 1 && [regexp {^BUF} [[$inst getMaster] getName]]}
+}
+proc root_of {leaf} {
+  set inst $leaf
+  while {[is_buffer $inst]} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] != 0} {
+      return "port:[[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "port_skew.tcl: the clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+set leaf_sinks [dict create]
+dict for {pin value} $arrivals {
+  set leaf [leaf_of $pin]
+  dict lappend leaf_sinks [$leaf getName] $pin
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {$::env(ECO_PORT_SKEW_REACH_UM) * $dbu}]
+set settled [expr {$window - 10.0}]
+set roots [dict create]
+set moves {}
+set moved 0
+set unmoved 0
+dict for {name bypassed} $unfixed_leaves {
+  set root [root_of [$block findInst $name]]
+  if {![dict exists $roots $root]} {
+    set candidates [dict create]
+    set most 0
+    dict for {other pins} $leaf_sinks {
+      set inst [$block findInst $other]
+      if {![is_buffer $inst] || [root_of $inst] ne $root} continue
+      set most [expr {max($most, [llength $pins])}]
+      set inside 1
+      foreach pin $pins {
+        if {abs([dict get $arrivals $pin] - $mean) > $settled} {
+          set inside 0
+        }
+      }
+      if {$inside} {
+        dict set candidates $other [llength $pins]
+      }
+    }
+    dict set roots $root [list $candidates $most]
+  }
+  lassign [dict get $roots $root] candidates most
+  foreach pin [dict get $leaf_sinks $name] {
+    if {![dict exists $port_registers $pin]
+        || [dict get $arrivals $pin] - $mean - $bypassed <= $window} continue
+    set register [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    lassign [centre $register] x y
+    set best ""
+    set best_distance 0
+    set nearest ""
+    set nearest_distance 0
+    dict for {other count} $candidates {
+      if {$count >= $most} continue
+      lassign [centre [$block findInst $other]] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+      if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      incr unmoved
+      puts $report [format "unfixed register %s offset_ps %.1f root %s nearest_leaf %s distance_um %.1f" \
+        $pin [expr {[dict get $arrivals $pin] - $mean - $bypassed}] $root $nearest \
+        [expr {double($nearest_distance) / $dbu}]]
+      continue
+    }
+    dict incr candidates $best
+    dict set roots $root [list $candidates $most]
+    set offsets [lmap other_pin [dict get $leaf_sinks $best] {
+      expr {[dict get $arrivals $other_pin] - $mean}
+    }]
+    lappend moves [list [$register getName] [[sta::sta_to_db_pin [get_pins $pin]] getMTerm] $best]
+    incr moved
+    puts $report [format "move %s offset_ps %.1f from %s to %s root %s distance_um %.1f leaf_offsets_ps %.1f %.1f" \
+      $pin [expr {[dict get $arrivals $pin] - $mean}] $name $best $root [expr {double($best_distance) / $dbu}] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+puts $report "moved_registers $moved"
+puts $report "unfixed_registers $unmoved"
 close $report
 
 set list [open $::env(RESULTS_DIR)/eco_clock.list w]
 foreach name $bypass {
   puts $list $name
+}
+close $list
+set list [open $::env(RESULTS_DIR)/eco_clock_move.list w]
+foreach move $moves {
+  lassign $move register mterm leaf
+  puts $list [list $register [$mterm getName] $leaf]
 }
 close $list

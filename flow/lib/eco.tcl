@@ -101,6 +101,37 @@ if {[info exists ::env(ECO_CLOCK_BYPASS)]} {
   report_timing_state $report bypassed
 }
 
+# CLOCK PIN MOVES
+# The top's ECO also moves the clock pins of late port registers that no bypass brings in to
+# another leaf of the same gated clock, as flow/biotite_ide/port_skew.tcl lists them: each line
+# names the register, its clock pin and the leaf buffer whose output net takes the pin. Both
+# leaf nets change their pins, so both are routed again below.
+if {[info exists ::env(ECO_CLOCK_MOVE)]} {
+  set move_file [open $::env(ECO_CLOCK_MOVE)]
+  set move_lines [split [string trim [read $move_file]] "\n"]
+  close $move_file
+  foreach line $move_lines {
+    if {$line eq ""} continue
+    lassign $line register mterm leaf_name
+    set inst [$block findInst $register]
+    set leaf [$block findInst $leaf_name]
+    if {$inst eq "NULL" || $leaf eq "NULL"} {
+      error "eco.tcl: clock move '$line' names a cell that is not found"
+    }
+    set iterm [$inst findITerm $mterm]
+    set net [[$leaf findITerm Y] getNet]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $net eq "NULL"
+        || [[$iterm getNet] getSigType] ne "CLOCK" || [$net getSigType] ne "CLOCK"} {
+      error "eco.tcl: clock move '$line' does not join two clock nets"
+    }
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    puts $report "moved_clock_pin $register/$mterm [$old_net getName] [$net getName]"
+  }
+  report_timing_state $report moved
+}
+
 est::set_parasitics_src placement
 source $::env(PROJECT_DIR)/flow/lib/clock_hold.tcl
 hold_clock_cells 1
