@@ -111,12 +111,14 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
 # The tree changes only here: first, the delay buffers above the leaves of late port registers
 # are listed at FF (flow/biotite_ide/port_skew.tcl) and bypassed by the repair's script, and
 # late port registers that no bypass brings in are moved to a leaf of the same gated clock
-# within 40 um whose registers are on time. The
+# within 40 um whose registers are on time; the driver of a clock net with a pin over its slew
+# limit becomes a BUFx16f_ASAP7_75t_SL (flow/lib/eco.tcl). The
 # window is the specification's 5% of the 943 ps period, less 8 ps for the route and repair.
 top_eco = $(top_route) FLOW_VARIANT=eco CORNERS="slow typ fast" ECO_SOURCE=base \
   ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
   ECO_CLOCK_BYPASS=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock.list \
-  ECO_CLOCK_MOVE=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock_move.list
+  ECO_CLOCK_MOVE=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock_move.list \
+  ECO_CLOCK_DRIVER=BUFx16f_ASAP7_75t_SL
 top_port_skew = $(top_route) FLOW_VARIANT=eco CORNERS=fast ECO_SOURCE=base \
   ECO_PORT_SKEW_PS=47.15 ECO_PORT_SKEW_MARGIN_PS=8 ECO_PORT_SKEW_REACH_UM=40
 $(eval $(call stamp,$(top),eco,flow/lib/eco.tcl flow/lib/clock_hold.tcl $(eco_scripts) flow/lib/supplies.tcl \

@@ -132,6 +132,55 @@ if {[info exists ::env(ECO_CLOCK_MOVE)]} {
   report_timing_state $report moved
 }
 
+# CLOCK NET SLEW
+# The repair below holds the tree's cells, so it cannot mend a clock pin over its slew limit.
+# On R8 one was: wire6903/A, 331.2 ps at SS against 320 ps, at the end of 190 um of wire from
+# clkbuf_4_8_0_clk_regs, a BUFx8. The top's ECO therefore gives the driver of each clock net
+# with a pin over its limit, where that driver is a buffer, the master ECO_CLOCK_DRIVER, the
+# strongest that the tree's wire repair uses (BUFx16f_ASAP7_75t_SL: 309.8 ps on R8, read with
+# sign-off's SS parasitics; BUFx24_ASAP7_75t_L gives 308.1 ps, BUFx8_ASAP7_75t_SL 325.3 ps).
+# The wire dominates that slew, so a stronger driver does little more. The driver's pins move,
+# so its nets are routed again below; a clock pin still over its limit stays for sign-off to
+# read, and is listed here.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
+  set driver_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DRIVER)]
+  if {$driver_master eq "NULL"} {
+    error "eco.tcl: master $::env(ECO_CLOCK_DRIVER) not found"
+  }
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      set old [[$driver getMaster] getName]
+      if {[regexp {^BUF} $old] && $old ne [$driver_master getName]} {
+        $driver swapMaster $driver_master
+        puts $report "clock_driver_resized [$driver getName] $old [$driver_master getName] for $name"
+      }
+    }
+  }
+  foreach name [slew_violators] {
+    puts $report "slew_violation_after_clock_resize $name"
+  }
+  report_timing_state $report clock_slew
+}
+
 est::set_parasitics_src placement
 source $::env(PROJECT_DIR)/flow/lib/clock_hold.tcl
 hold_clock_cells 1
