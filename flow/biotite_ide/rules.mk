@@ -103,11 +103,13 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
 # TIMING ECO
 # The routed top is repaired for hold, slew and capacitance at all three corners and routed
 # again incrementally in rounds (flow/lib/eco.tcl, flow/lib/eco_rounds.sh), then finished as
-# above. Setup is not repaired unless it fails, since the threshold swap of the final steps
-# takes it to 15 ps. The route runs on eight threads, so that it repeats. The hold margin is
-# 10 ps: on E13 the route took 9.6 ps of it (+0.6 ps at sign-off, on the ingress FIFO's pin
-# registers into its entries), but a 15 ps margin changed 1,961 cells in place of 302 and sent
-# 13,012 nets to the route in place of 2,208 (E14's first try).
+# above. Setup is repaired to 10 ps by sizing alone: the threshold swap of the final steps
+# took it to 13.9 ps on R8, and the ECO's own clock changes below took 10.4 ps of that (3.5 ps
+# left on u_keystream_return's present register, behind the resized clock driver). The route
+# runs on eight threads, so that it repeats. The hold margin is 10 ps: on E13 the route took
+# 9.6 ps of it (+0.6 ps at sign-off, on the ingress FIFO's pin registers into its entries), but
+# a 15 ps margin changed 1,961 cells in place of 302 and sent 13,012 nets to the route in place
+# of 2,208 (E14's first try).
 # The tree changes only here: first, the delay buffers above the leaves of late port registers
 # are listed at FF (flow/biotite_ide/port_skew.tcl) and bypassed by the repair's script, and
 # late port registers that no bypass brings in are moved to a leaf of the same gated clock
@@ -115,7 +117,7 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
 # limit becomes a BUFx16f_ASAP7_75t_SL (flow/lib/eco.tcl). The
 # window is the specification's 5% of the 943 ps period, less 8 ps for the route and repair.
 top_eco = $(top_route) FLOW_VARIANT=eco CORNERS="slow typ fast" ECO_SOURCE=base \
-  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
   ECO_CLOCK_BYPASS=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock.list \
   ECO_CLOCK_MOVE=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock_move.list \
   ECO_CLOCK_DRIVER=BUFx16f_ASAP7_75t_SL
