@@ -149,15 +149,86 @@ capacitance limit (``_46784_/Y``, 23.6 fF against 23.04). These are what the tim
 repairs. The clocks check also fails on port skew: three of 1,139 port registers are late,
 the worst ``u_ingress_fifo.head_flit[339]`` by 60.0 ps at SS, 67.2 ps at TT and 70.3 ps at FF
 against 47.15 ps. The ECO's port-skew step, which bypasses delay buffers above the leaves of
-late port registers, listed none on R8, so the ECO as written does not mend this. The ECO's
-repair added 13 buffers for slew and capacitance and 367 hold buffers; its route rounds left
-145 and then 9 markers, and it was stopped in its third round at the end of the session.
+late port registers, found no such buffer above their leaves and reported the four leaves
+unfixed, so the ECO of that time did not mend this. A first run of that ECO (367 hold buffers,
+13 slew and capacitance buffers; route rounds of 145 and then 9 markers) was stopped in its
+third round.
 
 .. image:: biotite_ide_r8.png
    :width: 60%
 
 R8's GDS drawn by flow/lib/layout_picture.py: the four lanes along the south edge, GHASH and
 the top's SRAMs along the north.
+
+E16: the timing ECO of R8
+-------------------------
+
+Three causes were read on R8 with sign-off's own parasitics, in sessions of their own on its
+sign-off layout, before E16 ran:
+
+- Port skew. The late registers are the ingress FIFO's head registers at the ends of scan
+  chains (port registers because each drives a ``scan_out`` port). Their gated clock
+  ``u_ingress_fifo.head_clk`` is balanced within 14 ps of the mean at FF on 38 of its leaves,
+  but one branch is not: its level-two buffer ``clkbuf_2_2__f_u_ingress_fifo.head_clk`` at
+  x = 245 um drives one repair buffer of the tree's wire repair (``wire6911``, at x = 202 um),
+  which drives nine leaves over 211 um of routed wire on M4 to M6 from the east end of their
+  span (x = 71 to 199 um). The far leaves' inputs see a 229 ps slew and 76 ps of wire delay at
+  FF, and their registers arrive 63 to 70 ps after the mean. No levelling buffer lies between
+  those leaves and their clock gate; bypassing the five above the gate would make the gate's
+  other 38 leaves early and take 44 ps from the gate's own setup check (+27.2 ps at SS). The
+  port-skew step (flow/biotite_ide/port_skew.tcl) now moves a late port register that no bypass
+  brings in to the nearest leaf of the same gated clock within 40 um whose registers all lie
+  within the window less 10 ps and which is not the clock's most loaded leaf. On R8 it moved
+  four: ``head_flit[339]`` and ``[347]`` to leaf 17 (+3.2 to +4.5 ps), ``[359]`` to leaf 16
+  (-2.0 to -0.5 ps), ``[374]`` (+42.0 ps, inside the limit, outside the window) to leaf 26
+  (+21.1 to +21.7 ps), 8 to 33 um away.
+- Clock slew. ``wire6903/A`` (331.2 ps at SS against 320 ps) ends 190 um of wire from
+  ``clkbuf_4_8_0_clk_regs``, a ``BUFx8``. The repair holds the tree's cells, so it could not
+  mend it. The ECO now gives such a driver the master ``BUFx16f_ASAP7_75t_SL``: 309.8 ps with
+  R8's wires (``BUFx24``: 308.1 ps; ``BUFx8`` at SLVT: 325.3 ps). The driver is ``FIRM`` and
+  larger, so it is legalised with the new cells and ``FIRM`` again after; the first try left it
+  in place and stopped at ``[ERROR DPL-0033] detailed placement checks failed``.
+- Setup. These two changes took setup from +13.9 to +3.5 ps (``u_keystream_return.present[28]``,
+  whose clock passes the resized driver), so the ECO now repairs setup to 10 ps by sizing
+  alone (four cells: one up, three threshold swaps).
+
+E16 is ``make eco-biotite_ide`` on R8 with the scripts of this record's commit (f821fa2 with
+the legalisation change above), eight threads in its route:
+
+==================  ===========================================================
+step                result
+==================  ===========================================================
+repair (223 s)      setup +13.9 ps, hold +10.0 ps, no slew or capacitance pin
+                    over; 398 cells changed (373 hold buffers, 13 slew and
+                    capacitance buffers, 4 setup resizes, 1 clock driver), 4
+                    clock pins moved, 2,732 nets to route
+route rounds        158, 17, 3 and 0 markers listed at both gcell sizes (the
+                    router counted 14, 0, 0, 0); 22:40 to 00:44
+final report        setup +15.5 ps, hold -3.5 ps, 57,103 cells, 9,493.6 um2
+==================  ===========================================================
+
+Sign-off of E16 (``signoff run signoff/biotite_ide.toml -j 6 --record``, beside north's
+build) fails three checks:
+
+- slack: hold -3.5 ps at FF in both modes on two of 27,080 endpoints, ``u_lane3/ks_data[57]``
+  and ``[60]`` into ``u_keystream_return.first_beat[3]``, a direct wire from the lane's pin with
+  no hold buffer (R8: -13.5 ps on the same group). The ECO's repair reported +10.0 ps and put
+  no buffer on them. Its session loads the partitions' three Liberty views together, and
+  sign-off's closing notes say that with several corners loaded the fast view gets the slow
+  delays; that this hid these paths is the likely cause, but it was not tested.
+- electrical: ``wire6903/A`` at 323.3 ps at SS (320.3 ps at TT, 320.6 ps at FF) against
+  320 ps. The resized driver's net was routed again, and its new wire is slower than R8's, for
+  which 309.8 ps was read.
+- crossings: ``rst_n`` into ``u_reset_sync.stage1_n`` was listed for the functional mode only;
+  since ``scan_en`` is timed in the shift mode, functional paths are searched there too. The
+  entry now names both modes (both revisions), and ``--only crossings`` on E16 passes.
+
+The clocks check (port skew among them), routing, LVS, IR drop, equivalence and the other
+checks that had ended when this was written pass (list below the table in runs/runs.rst). The
+project's scan shift on E16 (``make scan-sim SCAN_STAGE=6_final``) shifts all 54 chains, but
+fails its chain length limit: the top's 20 chains hold 625 or 626 flops against 600, since the
+job queue raised the top's flops to 12,516 (10,930 on af95aaa's RTL); more chains need more scan
+ports.
 
 Not checked
 -----------

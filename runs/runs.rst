@@ -123,6 +123,8 @@ L18  cipher_lane  rebuild, sign-off, scan_en timed  15.3       0.0      7.1     
 T22  biotite_ide  placement on 5408039's RTL        -37.5      -444.0   0.7                    8179  46203
 C13  biotite_ide  T22 tree, repaired at GRT         -3.0       -3.0     0.9     0              9464  56710
 R8   biotite_ide  C13 routed, final (flow report)   13.9       0.0      -13.5             0    9464  56710
+E16  biotite_ide  R8 timing ECO, final (flow)       15.5       0.0      -3.5              0    9494  57103
+S11  biotite_ide  scan shift of E16, chains > 600                                                    57112
 ===  ===========  ================================  =========  =======  ======  ========  ===  ====  =====
 
 Records: cipher_lane_synthesis.rst (L1 to L4), ghash_unit_synthesis.rst (G1), cipher_lane_placement.rst
@@ -218,6 +220,14 @@ T22 places the top again on 5408039, whose job generator decodes its entry enabl
 level for Icarus; its worst paths are chain tails into ``scan_out[18]`` and ``scan_out[19]``.
 C13 and R8 build the tree, global route, detailed route and final steps on T22 with the
 scripts of 4c132cd (job_queue_change.rst, Layout); R8's figures are the flow's own reports.
+E16 is the timing ECO of R8 (job_queue_change.rst, E16): clock pins of four late port
+registers moved, one clock driver resized, 373 hold buffers; its route's last round lists no
+marker. Its figures are the flow's own report; its sign-off fails on hold at FF (-3.5 ps), one
+clock slew pin (323.3 ps against 320) and, before its configuration was mended, one reset
+crossing in the shift mode.
+S11 is the scan shift of E16's final netlist (``make scan-sim SCAN_STAGE=6_final``): all 54
+chains shift, and it fails because the top's 20 chains hold 625 or 626 flops against the
+project's limit of 600.
 G13 rebuilds GHASH on a fourth machine from the scripts of df56fb6 and signs it off (``signoff
 run signoff/ghash_unit.toml -j 3 --record``: SIGNOFF PASS, 28 checks, 18 min) with the shift
 mode timing ``scan_en``: 28,243 endpoints timed against G9's 22,846, one exception against

@@ -65,7 +65,7 @@ reason = "scan flops are swapped in after synthesis and the top's 20 chains are 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the asynchronous reset input enters the two-flop reset synchronizer"
 
 # MACROS

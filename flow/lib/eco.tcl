@@ -154,6 +154,7 @@ proc slew_violators {} {
   }
   return $pins
 }
+set firm_again {}
 if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
   set driver_master [[ord::get_db] findMaster $::env(ECO_CLOCK_DRIVER)]
   if {$driver_master eq "NULL"} {
@@ -171,6 +172,12 @@ if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
       set old [[$driver getMaster] getName]
       if {[regexp {^BUF} $old] && $old ne [$driver_master getName]} {
         $driver swapMaster $driver_master
+        # The tree's cells are FIRM, which the legalizer leaves where they are; the larger
+        # cell must be free to move, and is FIRM again after the legalization.
+        if {[$driver getPlacementStatus] eq "FIRM"} {
+          $driver setPlacementStatus PLACED
+          lappend firm_again $driver
+        }
         puts $report "clock_driver_resized [$driver getName] $old [$driver_master getName] for $name"
       }
     }
@@ -206,7 +213,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement
+foreach inst $firm_again {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
 
 # NETS TO REROUTE
 set changed_cells 0

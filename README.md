@@ -24,9 +24,14 @@ interface note under which that RTL missed the throughput requirement (long batc
 install in the stream, a descriptor burst) and the preparation time; with a job queue in
 front of the job generator, keystream rows taken per job and a new job priority, every one of
 them passes (runs/job_queue_change.rst). The partitions' RTL did not change. The top on the
-new RTL is placed (T22), routed with no overflow and no marker (C13, R8) and in its timing
-ECO; it has no sign-off yet. Every other routed top named below (R5 to R7, E13 to E15, N1 to
-N5) is of af95aaa's RTL. The revision `north` has no signed-off layout, and no single `make
+new RTL is placed (T22), routed with no overflow and no marker (C13, R8), and its timing ECO
+E16 (f821fa2 and this record's commit) is routed with no marker in its last round. E16's
+sign-off fails on hold at FF (-3.5 ps on two of 27,080 endpoints), one clock slew pin
+(323.3 ps against 320) and, under the configuration of that run, one reset crossing in the
+shift mode, whose entry now names both modes; every other check that it ran passes, port skew
+among them. Its scan shift passes through all 54 chains, but the top's 20 chains hold 625 or
+626 flops against the limit of 600 (S11). Every other routed top named below (R5 to R7, E13 to
+E15, N1 to N5) is of af95aaa's RTL. The revision `north` has no signed-off layout, and no single `make
 signoff` run from a clean checkout has reached the end, so the block is not released.
 
 - This session's machine (a fourth, with an empty build folder) rebuilt GHASH (G13) from
@@ -37,16 +42,18 @@ signoff` run from a clean checkout has reached the end, so the block is not rele
 - E15 (af95aaa's RTL) signed off with `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps
   at SS, hold +17.5, +10.5 and +0.6 ps at SS, TT and FF, port skew 40.0 ps, IR drop 1.62%.
   Those figures show what the flow reached on the old RTL; they are not the new design's.
-- The shift mode now times `scan_en` from its port to every scan enable and clock-gate test
-  enable, and `make signoff` runs the final-layout checks and flat timing on north with
-  north's own SDCs. Neither has run on a routed layout yet.
+- The shift mode times `scan_en` from its port to every scan enable and clock-gate test
+  enable; on E16 sign-off's shift-mode setup is +142.9 ps at SS. `make signoff` runs the
+  final-layout checks and flat timing on north with north's own SDCs, which have not run on a
+  routed north yet.
 
 Figures are from the runs named in the last column (records in runs/). The RTL was first
 frozen at commit af95aaa (runs/rtl_freeze.rst); 827b5cb arms the top's assertions after a reset in
 simulation-only code, and 8bd2d5b and 0ae1ae8 change the top's scheduler and job generator
 (runs/job_queue_change.rst), on which T21, G13 and the bench figures marked 0ae1ae8 were run;
 5408039 writes the job queue's entry enables for Icarus, and T22, C13 and R8 are of it, on
-the scripts of 4c132cd. Every other top run below is of af95aaa's RTL. L13
+the scripts of 4c132cd; E16, its sign-off and S11 on those of this record's commit (the
+ECO's scripts of f821fa2 with the legalisation of the resized clock driver). Every other top run below is of af95aaa's RTL. L13
 ran on the scripts of 1340ef2; T13, C5 and R1 on those of 8f5c07b (T10 and T12 on those of
 af95aaa and later record commits); R2 on those of 1d209de; C8 on those of caf4605 (its tree
 stage on b5d5360, whose tree-stage files are the same); R3, T14 to T17, G10 and L14 on those of
@@ -78,8 +85,8 @@ estimates.
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -37.5 ps (TNS -444.0 ps), hold +0.7 ps, 46,203 cells, on 5408039 (T21 on 0ae1ae8: -2.9 ps) | T22, T21 (runs/job_queue_change.rst) |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 19.6% of resources, on 5408039 | C13 (runs/job_queue_change.rst) |
 | `biotite_ide` timing at the global route and detailed route | on the way to SIGNOFF PASS | C13 at the global route: setup -3.0 ps, hold +0.9 ps, 56,710 cells; R8 routed with 0 markers, +13.9 ps setup and -13.5 ps hold after its final steps (flow reports, before the ECO), on 5408039 | C13, R8 (runs/job_queue_change.rst) |
-| `biotite_ide` timing at sign-off | SIGNOFF PASS | E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
-| `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E15: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 148, 14, 4 and 0 markers listed at two gcell sizes; sign-off's routing check finds no violation (E14: 1, E13: 107) | E15, E14, E13 (runs/biotite_ide_eco.rst) |
+| `biotite_ide` timing at sign-off | SIGNOFF PASS | E16 (5408039): fails on hold, setup +15.5 ps at SS, hold +15.2 ps at SS, +13.1 ps at TT and -3.5 ps at FF (2 of 27,080 endpoints, `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return`), one clock slew pin over (`wire6903/A`, 323.3 ps against 320); af95aaa's RTL: E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
+| `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E16 on R8: 4 late port registers' clock pins moved to on-time leaves, 1 clock driver resized, 398 cells changed (373 hold buffers), setup +13.9 ps and hold +10.0 ps at its repair, four route rounds, 158, 17, 3 and 0 markers listed at two gcell sizes; its route left hold at -3.5 ps and one clock slew pin over (above). af95aaa's RTL: E15: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 148, 14, 4 and 0 markers listed at two gcell sizes; sign-off's routing check finds no violation (E14: 1, E13: 107) | E15, E14, E13 (runs/biotite_ide_eco.rst) |
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N5 on E14: 546 pins on the north edge from 292.4 to 414.8 um, setup -4.7 ps (on `scan_out` paths, estimated) and hold +10.0 ps at its repair, 6,062 nets routed again; six route rounds end at 12 markers against clock trunk nets; no sign-off (N1 to N4 routed the moved nets from the base's guides) | N5, N1 (runs/biotite_ide_north.rst) |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E15 and read back (HANDOFF CHECK PASS), before from E14 and R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E15 |
 | `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E15's sign-off: mean arrivals 598.9, 465.5 and 388.5 ps at SS, TT and FF, port skew 40.0 ps, as E14's; E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E15, E14 (sign-off's clock check; `make final-checks`) |
@@ -91,9 +98,9 @@ estimates.
 | top outline | rectangle 1.5:1, channels at most 10 um | 415.7 x 277.0 um, channels 2.1 to 2.4 um | top floorplan (runs/biotite_ide_floorplan.rst) |
 | pin sides | ingress and descriptors west, egress east | as specified, held by the floorplan and final checks | top floorplan |
 | routing layers | partitions M6, top M7 | set in the flow and held by the floorplan check | flow settings |
-| scan | full scan, chains of at most about 600 flops | top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlists with the partitions' (S10 on E15, S9 on E14, S8 on R6, S7 on R5), and before on T13's and T18's placements and the partitions' final netlists | S10, S9, S8, S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
+| scan | full scan, chains of at most about 600 flops | on 5408039 the top's 20 chains hold 625 or 626 flops (12,516 flops): all 54 chains shift on E16's final netlist, and the check fails on the length (S11); on af95aaa's RTL top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlists with the partitions' (S10 on E15, S9 on E14, S8 on R6, S7 on R5), and before on T13's and T18's placements and the partitions' final netlists | S10, S9, S8, S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
 | four-state reset | no control output unknown after reset | passes | F3 and the run on af95aaa |
-| static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
+| static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top on E16 1.67% on VDD and 1.66% on VSS (sign-off, fed at the bumps); top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
 | top's own cells | at most 1.5 times the planned 32,000 | 38,192 synthesised on 0ae1ae8 (32,855 on af95aaa, 30,708 at E15's sign-off without buffers and ties) | top synthesis of T21; `signoff --only lock,size` on af95aaa |
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
 | GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
@@ -154,17 +161,26 @@ Closed:
   for the top's synthesis as two make processes. Trials of .ci/run in a fresh worktree took 20
   and 22 minutes.
 
-Open (signoff/pending is empty; the top's sign-off on the new RTL has not run):
+Open (signoff/pending is empty; the top on the new RTL is not signed off):
 
-- The top on the RTL of 5408039: R8 is routed (no overflow at C13, 0 markers) and its final
-  steps give +13.9 ps setup and -13.5 ps hold, and sign-off's timing checks agree, with one
-  slew and one capacitance pin over and port skew 60.0 ps at SS against 47.15 ps on three
-  ingress FIFO head registers, which the ECO's port-skew step does not list
-  (runs/job_queue_change.rst); its timing ECO (stopped in its third route round), whole
-  sign-off, the revision north on it, flat timing, scan shift, the final-layout checks and the
-  hand-off views have to be run. Every signed-off top figure in the table is of af95aaa's RTL.
-- The shift mode's `scan_en` timing and north's final-layout checks and flat timing have been
-  run only on placed partition netlists and stand-in layouts, not on a routed top.
+- The top on the RTL of 5408039: E16, the timing ECO of R8, fails sign-off on hold at FF
+  (-3.5 ps on `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return.first_beat[3]`, a
+  direct wire from the lane's pin that the ECO's repair reported as met; its session loads the
+  partitions' three Liberty views together, which is the likely cause, not yet tested) and on
+  one clock slew pin (`wire6903/A`, 323.3 ps at SS against 320 ps: the ECO resized its driver
+  for 309.8 ps on R8's wires, and the rerouted wire came out slower). Both need another ECO
+  pass. Port skew, which failed on R8 at 60.0 ps, passes on E16 (runs/job_queue_change.rst,
+  E16). Every signed-off top figure in the table is of af95aaa's RTL.
+- The top's scan chains on 5408039 hold 625 or 626 flops against the limit of 600 (S11): the
+  job queue raised the top's flops from 10,930 to 12,516, and more chains need more scan ports
+  than the interface note's 20 for the top.
+- The revision north on E16 was started (its repair: setup +10.6 ps, hold +10.0 ps, 546 pins
+  moved, 3,299 nets to route; round 1 of its route left 271 markers) and had not finished when
+  this record was written; it inherits E16's clock slew pin, which north may not mend (no
+  clock cell resized). Its sign-off, count, scan shift, final-layout checks, flat timing and
+  hand-off have not run on a routed north.
+- The project's final-layout checks, flat timing and hand-off views have not yet been read on
+  E16 (they were queued behind its sign-off when this record was written).
 - A config flit right behind a KEY_INSTALL that starts a preparation waits for the
   preparation's jobs, up to 62 cycles after the install's response (runs/config_wait.rst,
   design review B5). In the sustained load it costs 4,043 to 4,072 cycles per 1,000 flits
