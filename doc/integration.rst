@@ -9,7 +9,9 @@ top needs to place, connect, time and test it.
 
 The base on the RTL of 5408039 has no signed-off layout yet. E15, the last signed-off layout,
 is of af95aaa's RTL, before the scheduler change, and its figures below show what the flow
-reached there. The revision ``north`` has no signed-off layout yet. The figures below are
+reached there. E16, the timing ECO of the top on 5408039, is routed and fails sign-off on
+hold at FF (-3.5 ps on two endpoints) and on one clock pin's slew (323.3 ps against 320 ps).
+The revision ``north`` has no signed-off layout yet. The figures below are
 E15's unless a line says otherwise, and the README lists what is open.
 
 What make delivers
@@ -149,8 +151,8 @@ Scan
 ----
 
 Every flop but the reset synchronizer's is on a chain, 54 chains in all: 20 of the top (546 or
-547 flops), six in each lane (502) and ten in GHASH (536 or 537), numbered as in the interface
-note. Shift runs at the 10 ns clock with ``scan_en`` high; the scan flops have only an inverted
+547 flops on E15; 625 or 626 on the RTL of 5408039, over the plan's limit of 600), six in each
+lane (502) and ten in GHASH (536 or 537), numbered as in the interface note. Shift runs at the 10 ns clock with ``scan_en`` high; the scan flops have only an inverted
 output, so each chain inverts. A shift simulation through every chain passes on E15's final
 netlists (S10).
 

@@ -207,8 +207,11 @@ route rounds        158, 17, 3 and 0 markers listed at both gcell sizes (the
 final report        setup +15.5 ps, hold -3.5 ps, 57,103 cells, 9,493.6 um2
 ==================  ===========================================================
 
-Sign-off of E16 (``signoff run signoff/biotite_ide.toml -j 6 --record``, beside north's
-build) fails three checks:
+Sign-off of E16 (``signoff run signoff/biotite_ide.toml -j 6 --record``, 71 minutes beside
+north's build) ends with ``SIGNOFF FAIL biotite_ide (not signed off): 26 passed; failed:
+crossings, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record``.
+Setup is +15.5 ps at SS in the functional mode (+142.9 ps in the shift mode, which now times
+``scan_en``), hold +15.2 ps at SS and +13.1 ps at TT. The three failed checks:
 
 - slack: hold -3.5 ps at FF in both modes on two of 27,080 endpoints, ``u_lane3/ks_data[57]``
   and ``[60]`` into ``u_keystream_return.first_beat[3]``, a direct wire from the lane's pin with
@@ -223,12 +226,19 @@ build) fails three checks:
   since ``scan_en`` is timed in the shift mode, functional paths are searched there too. The
   entry now names both modes (both revisions), and ``--only crossings`` on E16 passes.
 
-The clocks check (port skew among them), routing, LVS, IR drop, equivalence and the other
-checks that had ended when this was written pass (list below the table in runs/runs.rst). The
+The other 26 checks pass, among them the clocks check: port skew 29.1, 32.1 and 35.1 ps at
+SS, TT and FF against 47.15 ps, about the mean arrivals 716.5, 554.2 and 460.5 ps (R8: 60.0 ps
+at SS). Routing has no violation, the DRC deck (236 of 1,176 windows) none beyond the
+stock-block classes, and static IR drop is 1.67% on VDD and 1.66% on VSS. The
 project's scan shift on E16 (``make scan-sim SCAN_STAGE=6_final``) shifts all 54 chains, but
 fails its chain length limit: the top's 20 chains hold 625 or 626 flops against 600, since the
 job queue raised the top's flops to 12,516 (10,930 on af95aaa's RTL); more chains need more scan
 ports.
+
+.. image:: biotite_ide_e16.png
+   :width: 60%
+
+E16's GDS drawn by flow/lib/layout_picture.py.
 
 Not checked
 -----------

@@ -1,19 +1,19 @@
 name,figure,value
 biotite_ide,bench_kflit_cycles,4000
 biotite_ide,bench_late_flits,0
-biotite_ide,cell_area_um2,8251.27
+biotite_ide,cell_area_um2,9493.58
 biotite_ide,core_area_um2,113663
 biotite_ide,die_area_um2,115155
 biotite_ide,excepted_endpoints,4
-biotite_ide,exceptions,6
-biotite_ide,hold_slack_ns,0.000588
+biotite_ide,exceptions,5
+biotite_ide,hold_slack_ns,-0.003545
 biotite_ide,max_delays_ns,2.98
 biotite_ide,period_ns,0.943
-biotite_ide,power_mw,240.77
-biotite_ide,setup_slack_ns,0.019891
-biotite_ide,synth_cells,32855
-biotite_ide,timed_endpoints,49012
-biotite_ide,wire_length_um,940221
+biotite_ide,power_mw,244.356
+biotite_ide,setup_slack_ns,0.015541
+biotite_ide,synth_cells,38278
+biotite_ide,timed_endpoints,67927
+biotite_ide,wire_length_um,976798
 cipher_lane,bench_lane_cycles_per_kblock,3500
 cipher_lane,cell_area_um2,6899.4
 cipher_lane,core_area_um2,11148

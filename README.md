@@ -85,11 +85,11 @@ estimates.
 | `biotite_ide` placed timing | worst slack no worse than -47 ps | -37.5 ps (TNS -444.0 ps), hold +0.7 ps, 46,203 cells, on 5408039 (T21 on 0ae1ae8: -2.9 ps) | T22, T21 (runs/job_queue_change.rst) |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 19.6% of resources, on 5408039 | C13 (runs/job_queue_change.rst) |
 | `biotite_ide` timing at the global route and detailed route | on the way to SIGNOFF PASS | C13 at the global route: setup -3.0 ps, hold +0.9 ps, 56,710 cells; R8 routed with 0 markers, +13.9 ps setup and -13.5 ps hold after its final steps (flow reports, before the ECO), on 5408039 | C13, R8 (runs/job_queue_change.rst) |
-| `biotite_ide` timing at sign-off | SIGNOFF PASS | E16 (5408039): fails on hold, setup +15.5 ps at SS, hold +15.2 ps at SS, +13.1 ps at TT and -3.5 ps at FF (2 of 27,080 endpoints, `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return`), one clock slew pin over (`wire6903/A`, 323.3 ps against 320); af95aaa's RTL: E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
+| `biotite_ide` timing at sign-off | SIGNOFF PASS | E16 (5408039): SIGNOFF FAIL, 26 passed, failed crossings (mended since), slack and electrical; setup +15.5 ps at SS, hold +15.2 ps at SS, +13.1 ps at TT and -3.5 ps at FF (2 of 27,080 endpoints, `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return`), one clock slew pin over (`wire6903/A`, 323.3 ps against 320); af95aaa's RTL: E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
 | `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E16 on R8: 4 late port registers' clock pins moved to on-time leaves, 1 clock driver resized, 398 cells changed (373 hold buffers), setup +13.9 ps and hold +10.0 ps at its repair, four route rounds, 158, 17, 3 and 0 markers listed at two gcell sizes; its route left hold at -3.5 ps and one clock slew pin over (above). af95aaa's RTL: E15: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 148, 14, 4 and 0 markers listed at two gcell sizes; sign-off's routing check finds no violation (E14: 1, E13: 107) | E15, E14, E13 (runs/biotite_ide_eco.rst) |
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N5 on E14: 546 pins on the north edge from 292.4 to 414.8 um, setup -4.7 ps (on `scan_out` paths, estimated) and hold +10.0 ps at its repair, 6,062 nets routed again; six route rounds end at 12 markers against clock trunk nets; no sign-off (N1 to N4 routed the moved nets from the base's guides) | N5, N1 (runs/biotite_ide_north.rst) |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E15 and read back (HANDOFF CHECK PASS), before from E14 and R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E15 |
-| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E15's sign-off: mean arrivals 598.9, 465.5 and 388.5 ps at SS, TT and FF, port skew 40.0 ps, as E14's; E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E15, E14 (sign-off's clock check; `make final-checks`) |
+| `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E16's sign-off: mean arrivals 716.5, 554.2 and 460.5 ps at SS, TT and FF, port skew 29.1, 32.1 and 35.1 ps (R8 before its ECO: 60.0 ps at SS); af95aaa's RTL: E15's sign-off: mean arrivals 598.9, 465.5 and 388.5 ps at SS, TT and FF, port skew 40.0 ps, as E14's; E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E15, E14 (sign-off's clock check; `make final-checks`) |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
 | round units per lane | 4 or 5, nearest 24,000 cells | 4 (56,676 cells; 5 give 68,298) | L3, L4 |
@@ -103,7 +103,7 @@ estimates.
 | static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top on E16 1.67% on VDD and 1.66% on VSS (sign-off, fed at the bumps); top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
 | top's own cells | at most 1.5 times the planned 32,000 | 38,192 synthesised on 0ae1ae8 (32,855 on af95aaa, 30,708 at E15's sign-off without buffers and ties) | top synthesis of T21; `signoff --only lock,size` on af95aaa |
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
-| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
+| GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base on 5408039: E16 fails three of 29 checks (hold at FF, one clock slew pin, a reset crossing in the shift mode since listed), DRC and routing clean; on af95aaa's RTL, base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
 | the project's final-layout checks | pass at every level | pass on E15 (`make final-checks TOP_VARIANT=eco15`) and E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E15, E14, L15, G11 |
 | CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs; 1,706 s on 01ca611 beside the hand-off; 1,006 s, 15 steps, on 969ab23 beside E15's sign-off; on the replaced, slower machine 2,209 s on be9d932, 2,028 s on 49f156e and 2,015 s on 6ce7b96, each beside the lane's route); the landing's CI run on f30826b took 1,292 s | CI trials |
 | flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | E15: four of six runs pass; func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both missed (E14: -5.2 and -0.3 ps); shift SS, TT, FF and func TT pass; `make flat-timing-bad` fails on all four of its faults | E15 (`make -k -j 3 flat-timing THREADS=1`), E14 |
@@ -203,8 +203,8 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   in the functional mode too. The second was not traced. Fixing either needs another ECO of the
   base.
 - The revision north: N5 (on E14) routed to 12 markers, all against held clock trunk nets;
-  the release now frees a named trunk net and reroutes the other net (1193f66). Then north on E15, its whole sign-off, its count and scan shift, its hand-off and its
-  figures in doc/integration.rst (which gives the base's from E15), and so release 1.0.
+  the release now frees a named trunk net and reroutes the other net (1193f66). North now runs
+  on E16 (item above); its figures in doc/integration.rst, and so release 1.0, wait for it.
 - `make signoff` in one working session. The lane's detailed route is 71% of its 3 h 18 min;
   per-layer global-route capacities cut the router's CPU time by 28% (L16), but are not yet in
   the flow, since GHASH has not been routed with them and L16 has no sign-off. Flat timing takes
