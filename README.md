@@ -88,7 +88,7 @@ estimates.
 | `biotite_ide` timing at sign-off | SIGNOFF PASS | E16 (5408039): SIGNOFF FAIL, 26 passed, failed crossings (mended since), slack and electrical; setup +15.5 ps at SS, hold +15.2 ps at SS, +13.1 ps at TT and -3.5 ps at FF (2 of 27,080 endpoints, `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return`), one clock slew pin over (`wire6903/A`, 323.3 ps against 320); af95aaa's RTL: E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
 | `biotite_ide` timing ECO on the routed database | hold, slew and capacitance clean at every corner, route clean | E16 on R8: 4 late port registers' clock pins moved to on-time leaves, 1 clock driver resized, 398 cells changed (373 hold buffers), setup +13.9 ps and hold +10.0 ps at its repair, four route rounds, 158, 17, 3 and 0 markers listed at two gcell sizes; its route left hold at -3.5 ps and one clock slew pin over (above). af95aaa's RTL: E15: four clock delay buffers bypassed for port skew, 306 cells changed, hold -19.1 to +10.0 ps at the repair; four route rounds, 148, 14, 4 and 0 markers listed at two gcell sizes; sign-off's routing check finds no violation (E14: 1, E13: 107) | E15, E14, E13 (runs/biotite_ide_eco.rst) |
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N5 on E14: 546 pins on the north edge from 292.4 to 414.8 um, setup -4.7 ps (on `scan_out` paths, estimated) and hold +10.0 ps at its repair, 6,062 nets routed again; six route rounds end at 12 markers against clock trunk nets; no sign-off (N1 to N4 routed the moved nets from the base's guides) | N5, N1 (runs/biotite_ide_north.rst) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E15 and read back (HANDOFF CHECK PASS), before from E14 and R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E15 |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E16 and read back (HANDOFF CHECK PASS, 5 minutes; E16 is not signed off); before from E15 and read back (HANDOFF CHECK PASS), before from E14 and R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E15 |
 | `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E16's sign-off: mean arrivals 716.5, 554.2 and 460.5 ps at SS, TT and FF, port skew 29.1, 32.1 and 35.1 ps (R8 before its ECO: 60.0 ps at SS); af95aaa's RTL: E15's sign-off: mean arrivals 598.9, 465.5 and 388.5 ps at SS, TT and FF, port skew 40.0 ps, as E14's; E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E15, E14 (sign-off's clock check; `make final-checks`) |
 | `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
@@ -104,7 +104,7 @@ estimates.
 | top's own cells | at most 1.5 times the planned 32,000 | 38,192 synthesised on 0ae1ae8 (32,855 on af95aaa, 30,708 at E15's sign-off without buffers and ties) | top synthesis of T21; `signoff --only lock,size` on af95aaa |
 | die area at the frozen outline | top 115,200 um2, lane 11,620 um2, GHASH 14,370 um2 | 115,155 um2, 11,610 um2, 14,360 um2 | outlines of RTL freeze (runs/rtl_freeze.rst) |
 | GDS, whole sign-off in both modes | SIGNOFF PASS at every level | base on 5408039: E16 fails three of 29 checks (hold at FF, one clock slew pin, a reset crossing in the shift mode since listed), DRC and routing clean; on af95aaa's RTL, base: SIGNOFF PASS at every level: GHASH and the lane (G9, L13, again on this machine G11 and L15) and the top's E15 (29 checks, 58 min; E14: one routing violation; E13: 107 markers); `north`: none yet | G9, L13, G11, L15, E15, E14 (runs/biotite_ide_eco.rst) |
-| the project's final-layout checks | pass at every level | pass on E15 (`make final-checks TOP_VARIANT=eco15`) and E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E15, E14, L15, G11 |
+| the project's final-layout checks | pass at every level | pass on E16 (`make final-checks`: outline, channels, pin sides, clock insertion at three corners, IR split 1.672% and 1.655% at the top, 2.201% and 2.131% at the worst sums) with the partitions' layouts, and `make final-check-bad` fails as it must; before on E15 (`make final-checks TOP_VARIANT=eco15`) and E14 (`make final-checks TOP_VARIANT=eco14`: outline, channels, pin sides, clock insertion and skew at three corners, IR split 1.386% and 1.619% at the top, 1.914% and 2.094% at the worst sums) and on the partitions' final layouts; `make final-check-bad` fails every check on its damaged input, as it must | E15, E14, L15, G11 |
 | CI time | about 20 minutes | 20 to 34 min, 14 steps passed, of .ci/run in a fresh worktree (1,205 s on 008d15d beside an eight-thread route, 1,326 s on 4751fd4; 1,505 s on 3431851 beside E10's route; 2,028 s on 450bc32 beside the top's global route and proofs; 1,706 s on 01ca611 beside the hand-off; 1,006 s, 15 steps, on 969ab23 beside E15's sign-off; on the replaced, slower machine 2,209 s on be9d932, 2,028 s on 49f156e and 2,015 s on 6ce7b96, each beside the lane's route); the landing's CI run on f30826b took 1,292 s | CI trials |
 | flat timing across the hierarchy | the project's own run, setup and hold at SS, TT and FF in both modes | E15: four of six runs pass; func SS setup -6.6 ps (`scan_in[27]` into `u_lane1`'s first scan flop) and func FF hold -0.6 ps (`scan_in[10]` into `u_band_broadcast`), both missed (E14: -5.2 and -0.3 ps); shift SS, TT, FF and func TT pass; `make flat-timing-bad` fails on all four of its faults | E15 (`make -k -j 3 flat-timing THREADS=1`), E14 |
 
@@ -179,8 +179,9 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   this record was written; it inherits E16's clock slew pin, which north may not mend (no
   clock cell resized). Its sign-off, count, scan shift, final-layout checks, flat timing and
   hand-off have not run on a routed north.
-- The project's final-layout checks, flat timing and hand-off views have not yet been read on
-  E16 (they were queued behind its sign-off when this record was written).
+- The project's flat timing on E16 was running when this record was written and has no
+  result here; the final-layout checks pass on E16 and the hand-off was built from it and read
+  back, though E16 is not signed off.
 - A config flit right behind a KEY_INSTALL that starts a preparation waits for the
   preparation's jobs, up to 62 cycles after the install's response (runs/config_wait.rst,
   design review B5). In the sustained load it costs 4,043 to 4,072 cycles per 1,000 flits
