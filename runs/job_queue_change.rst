@@ -235,6 +235,13 @@ fails its chain length limit: the top's 20 chains hold 625 or 626 flops against 
 job queue raised the top's flops to 12,516 (10,930 on af95aaa's RTL); more chains need more scan
 ports.
 
+The project's own checks on E16: ``make final-checks`` passes (IR split 1.672% and 1.655% at
+the top) and ``make final-check-bad`` fails as it must; the hand-off was built and read back
+(HANDOFF CHECK PASS). Flat timing (``make -j 2 flat-timing``) fails: func TT passes, func SS
+misses setup by 48.1 ps on ``u_reset_sync.rst_sync_n`` into ``u_lane0/reset_n`` (not traced),
+func FF misses hold by 8.4 ps on 11 endpoints of the lane-to-top paths above. Make stopped
+there, so the shift-mode runs did not run.
+
 .. image:: biotite_ide_e16.png
    :width: 60%
 

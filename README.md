@@ -179,9 +179,12 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   this record was written; it inherits E16's clock slew pin, which north may not mend (no
   clock cell resized). Its sign-off, count, scan shift, final-layout checks, flat timing and
   hand-off have not run on a routed north.
-- The project's flat timing on E16 was running when this record was written and has no
-  result here; the final-layout checks pass on E16 and the hand-off was built from it and read
-  back, though E16 is not signed off.
+- The project's flat timing on E16 (`make -j 2 flat-timing`) fails: func TT passes; func SS
+  setup -48.1 ps on `u_reset_sync.rst_sync_n` into `u_lane0/reset_n` (one endpoint, not
+  traced; sign-off, which times the lane by its Liberty view, passes setup at +15.5 ps); func
+  FF hold -8.4 ps on 11 endpoints, the lane-to-top paths that sign-off misses by -3.5 ps. Make
+  stopped after these, so the three shift-mode runs did not run. The final-layout checks pass
+  on E16 and the hand-off was built from it and read back, though E16 is not signed off.
 - A config flit right behind a KEY_INSTALL that starts a preparation waits for the
   preparation's jobs, up to 62 cycles after the install's response (runs/config_wait.rst,
   design review B5). In the sustained load it costs 4,043 to 4,072 cycles per 1,000 flits
