@@ -150,9 +150,12 @@ the details.
 Scan
 ----
 
-Every flop but the reset synchronizer's is on a chain, 54 chains in all: 20 of the top (546 or
-547 flops on E15; 625 or 626 on the RTL of 5408039, over the plan's limit of 600), six in each
-lane (502) and ten in GHASH (536 or 537), numbered as in the interface note. Shift runs at the 10 ns clock with ``scan_en`` high; the scan flops have only an inverted
+Every flop but the reset synchronizer's is on a chain, 56 chains in all: 22 of the top, six in
+each lane (502) and ten in GHASH (536 or 537), numbered as in the interface note. The top's
+12,516 scan flops filled its earlier 20 chains to 625 or 626 flops, over the plan's limit of
+600, so the top has two more scan ports on each side; an even split gives 568 or 569 flops a
+chain, which no layout of this RTL has measured yet. E15, of af95aaa's RTL, has 54 chains (20
+of the top, 546 or 547 flops). Shift runs at the 10 ns clock with ``scan_en`` high; the scan flops have only an inverted
 output, so each chain inverts. A shift simulation through every chain passes on E15's final
 netlists (S10).
 

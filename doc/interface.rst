@@ -34,15 +34,15 @@ port              dir   width  function
 ``egr_data``      out   544    egress flit
 ``egr_credit``    in    1      one egress credit returned by the receiver (a pulse)
 ``scan_en``       in    1      scan shift enable, 0 in functional mode
-``scan_in``       in    54     scan chain inputs
-``scan_out``      out   54     scan chain outputs
+``scan_in``       in    56     scan chain inputs
+``scan_out``      out   56     scan chain outputs
 ================  ====  =====  ==========================================================
 
 A descriptor transfers in a cycle in which ``desc_valid`` and ``desc_ready`` are both high.
 ``desc_ready`` is registered, so it depends only on earlier cycles.
 
-Scan chains 0 to 19 are the top's own, 20 to 43 are the lanes' (six a lane, ``u_lane0``
-first), and 44 to 53 are ``u_ghash``'s ten chains. In functional mode ``scan_in`` is not
+Scan chains 0 to 21 are the top's own, 22 to 45 are the lanes' (six a lane, ``u_lane0``
+first), and 46 to 55 are ``u_ghash``'s ten chains. In functional mode ``scan_in`` is not
 read and ``scan_out`` has no meaning.
 
 Reset

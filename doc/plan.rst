@@ -459,7 +459,7 @@ Clock, power and test
   partition, because the drops add. SRAM power for the analysis is 6 mW for each 64x256 and
   3 mW for the 64x64.
 - Full scan on every flop except the reset synchronizer. Chains stay within one level, at
-  most about 600 flops each (top 20 chains, each lane 6, GHASH 10), stitched by location. In
+  most about 600 flops each (top 22 chains, each lane 6, GHASH 10), stitched by location. In
   the top each chain then takes its flops one clock net at a time, so that neighbours on a
   chain sit behind the same clock gate and their shift paths need few hold buffers. A shift
   simulation flushes every chain.

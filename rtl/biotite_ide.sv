@@ -14,9 +14,9 @@ module biotite_ide (
   input  logic         egr_credit,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [53:0]  scan_in,      // chains 0 to 19 are read only after scan insertion
+  input  logic [55:0]  scan_in,      // chains 0 to 21 are read only after scan insertion
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [53:0]  scan_out
+  output logic [55:0]  scan_out
 );
 
   // RESET
@@ -483,8 +483,8 @@ module biotite_ide (
     .ks_data    (ks_data[0]),
     .ks_tag     (ks_tag[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[25:20]),
-    .scan_out   (scan_out[25:20])
+    .scan_in    (scan_in[27:22]),
+    .scan_out   (scan_out[27:22])
   );
 
   cipher_lane u_lane1 (
@@ -500,8 +500,8 @@ module biotite_ide (
     .ks_data    (ks_data[1]),
     .ks_tag     (ks_tag[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:26]),
-    .scan_out   (scan_out[31:26])
+    .scan_in    (scan_in[33:28]),
+    .scan_out   (scan_out[33:28])
   );
 
   cipher_lane u_lane2 (
@@ -517,8 +517,8 @@ module biotite_ide (
     .ks_data    (ks_data[2]),
     .ks_tag     (ks_tag[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[37:32]),
-    .scan_out   (scan_out[37:32])
+    .scan_in    (scan_in[39:34]),
+    .scan_out   (scan_out[39:34])
   );
 
   cipher_lane u_lane3 (
@@ -534,8 +534,8 @@ module biotite_ide (
     .ks_data    (ks_data[3]),
     .ks_tag     (ks_tag[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[43:38]),
-    .scan_out   (scan_out[43:38])
+    .scan_in    (scan_in[45:40]),
+    .scan_out   (scan_out[45:40])
   );
 
 `ifndef SYNTHESIS
@@ -815,12 +815,12 @@ module biotite_ide (
     .kd_parity  (kd_parity),
     .kd_prep    (kd_prep),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[53:44]),
-    .scan_out   (scan_out[53:44])
+    .scan_in    (scan_in[55:46]),
+    .scan_out   (scan_out[55:46])
   );
 
   // SCAN
   // The top's own chains are stitched at scan insertion.
-  assign scan_out[19:0] = '0;
+  assign scan_out[21:0] = '0;
 
 endmodule

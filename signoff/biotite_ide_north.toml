@@ -59,7 +59,7 @@ keep = ["clock_tree", "outline", "logic"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and the top's 20 chains are stitched by location after global placement"
+reason = "scan flops are swapped in after synthesis and the top's 22 chains are stitched by location after global placement"
 
 # RESET
 [[crossing]]

@@ -29,8 +29,8 @@ module biotite_ide_tb;
   logic [543:0] egr_data;
   logic         egr_credit;
   logic         scan_en;
-  logic [53:0]  scan_in;
-  logic [53:0]  scan_out;
+  logic [55:0]  scan_in;
+  logic [55:0]  scan_out;
 
   biotite_ide dut (
     .clk        (clk),

@@ -29,7 +29,7 @@ export BLOCK_SDC        = $(SDC_FILE)
 
 # SCAN
 # The reset synchronizer stays off the chains.
-export SCAN_CHAINS  = 20
+export SCAN_CHAINS  = 22
 export SCAN_EXCLUDE = u_reset_sync.*
 export MAX_ROUTING_LAYER = M7
 

@@ -29,7 +29,7 @@ module config_wait_tb;
   logic         egr_valid;
   logic [543:0] egr_data;
   logic         egr_credit;
-  logic [53:0]  scan_out;
+  logic [55:0]  scan_out;
 
   biotite_ide dut (
     .clk        (clk),
@@ -45,7 +45,7 @@ module config_wait_tb;
     .egr_data   (egr_data),
     .egr_credit (egr_credit),
     .scan_en    (1'b0),
-    .scan_in    (54'd0),
+    .scan_in    (56'd0),
     .scan_out   (scan_out)
   );
 
