@@ -1,13 +1,17 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5408039, its last change. The partitions' RTL has not changed since
+The RTL is frozen at commit c1ba21d, its last change. The partitions' RTL has not changed since
 af95aaa, the first freeze, from which both partitions' signed-off layouts (G9, L13 and their
 rebuilds G13, L18) are built. The top's RTL changed after that freeze in 8bd2d5b, 0ae1ae8 and
 5408039, because the top bench found loads under which it missed the throughput requirement and
-the preparation time (job_queue_change.rst). T21 is of 0ae1ae8; T22, C13, R8 and every later
-top run are built from 5408039; T10 to T20 and the routed tops R5 to R7, E13 to E15 and N1 to
-N5 are of af95aaa's RTL. A later change to rtl/ needs a reason from a report, a review finding
+the preparation time (job_queue_change.rst), and in c1ba21d, which gives the top 22 scan chains
+in place of 20 (``scan_in`` and ``scan_out`` of 56 bits), because the job queue's flops filled
+20 chains to 625 or 626 flops against the plan's 600 (S11). c1ba21d changes no logic: the
+partitions' chains move up by two, and the top bench and its coverage pass on it unchanged.
+T21 is of 0ae1ae8; T22, C13, R8, E16 and S11 are built from 5408039, and every later top run
+from c1ba21d; T10 to T20 and the routed tops R5 to R7, E13 to E15 and N1 to N5 are of
+af95aaa's RTL. A later change to rtl/ needs a reason from a report, a review finding
 or a failing test, named in its commit.
 
 The last RTL changes before the first freeze came from the top's placement runs T6 to T10
