@@ -41,17 +41,29 @@ proc repair_design_helper {args} {
   flow_repair_design_helper {*}$args
 }
 
-# KEYSTREAM BUFFER HOLD
+# PARTITION OUTPUT HOLD
 # R6 left this repair at +10 ps of hold and read -22.4 ps at FF after the detailed route on 57
 # paths from u_lane3 into u_ksb_b's write data: the global route's parasitics make the
 # partitions' clock feed 25 ps and the lane-to-SRAM wires 15 ps slower than their routed
 # extraction. The keystream buffers' clock pins carry 35 ps more hold uncertainty than the
-# constraint's 8 ps while this repair runs, and the SDC written after it has the constraint's own.
+# constraint's 8 ps while this repair runs. The slow feed delays every partition's launch, so
+# it hides hold on every path out of a partition, not on the keystream buffers' alone: R8 left
+# this repair at +10 ps and read -13.5 ps at FF after its detailed route on the paths from
+# u_lane3 into u_keystream_return's registers. Every other top register, memory and partition
+# that captures from a partition's outputs (flow/biotite_ide/partition_captures.tcl) carries
+# 25 ps more than the constraint's 8 ps while this repair runs. The SDC written after it has the
+# constraint's own.
+source $::env(PROJECT_DIR)/flow/biotite_ide/partition_captures.tcl
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
+  set keystream_macros {u_ksb_a.u_macro u_ksb_b.u_macro}
   set keystream_clocks [get_pins {u_ksb_a.u_macro/clk u_ksb_b.u_macro/clk}]
+  set capture_clocks [sta_pins [partition_capture_clock_pins $keystream_macros]]
+  puts "Partition output captures with more hold uncertainty: [llength $capture_clocks]"
   set_clock_uncertainty -hold 43 $keystream_clocks
+  set_clock_uncertainty -hold 33 $capture_clocks
   flow_repair_timing_helper -max_buffer_percent 40 {*}$args
   unset_clock_uncertainty -hold $keystream_clocks
+  unset_clock_uncertainty -hold $capture_clocks
   hold_clock_cells 0
 }

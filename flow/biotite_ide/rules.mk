@@ -52,7 +52,7 @@ top_back_end = $(top_orfs) DESIGN_CONFIG=$(CURDIR)/flow/biotite_ide/back_end.mk
 top_route = $(call orfs_route,$(top)) NUM_CORES=8 BLOCK_CONFIG=$(CURDIR)/flow/biotite_ide/back_end.mk
 
 $(eval $(call stamp,$(top),cts,$(addprefix flow/biotite_ide/,clock.tcl post_cts.tcl tree_balance.tcl partition_clock.tcl clock_lib.tcl back_end.mk) flow/lib/post_cts.tcl))
-$(eval $(call stamp,$(top),route,flow/lib/route.mk flow/lib/supplies.tcl flow/lib/clock_hold.tcl $(addprefix flow/biotite_ide/,pre_grt.tcl grt_balance.tcl clock_lib.tcl)))
+$(eval $(call stamp,$(top),route,flow/lib/route.mk flow/lib/supplies.tcl flow/lib/clock_hold.tcl $(addprefix flow/biotite_ide/,pre_grt.tcl grt_balance.tcl clock_lib.tcl partition_captures.tcl)))
 $(eval $(call stamp,$(top),final,flow/lib/final.tcl flow/biotite_ide/final.tcl flow/biotite_ide/unique_names.tcl flow/biotite_ide/vt_slew.tcl flow/lib/vt_swap.tcl flow/lib/vt_footprint.tcl))
 
 $(BUILD)/$(top)/cts.done: $(BUILD)/$(top)/place.done $(BUILD)/$(top)/cts.inputs \
@@ -114,13 +114,17 @@ $(BUILD)/$(top)/final.done: $(BUILD)/$(top)/fill.done $(BUILD)/$(top)/final.inpu
 # are listed at FF (flow/biotite_ide/port_skew.tcl) and bypassed by the repair's script, and
 # late port registers that no bypass brings in are moved to a leaf of the same gated clock
 # within 40 um whose registers are on time; the driver of a clock net with a pin over its slew
-# limit becomes a BUFx16f_ASAP7_75t_SL (flow/lib/eco.tcl). The
+# target (25 ps under the limit, for the slower wire that a rerouted clock net gets) becomes a
+# BUFx16f_ASAP7_75t_SL, and a pin still over the target gets a new buffer of that master in front
+# of the net's far loads (flow/lib/eco.tcl). The registers below an edited clock net carry 28 ps
+# of hold uncertainty in the hold repair (the constraint's 8 ps and 20 ps for E16's 13.5 ps
+# shift once its edited clock net was routed again). The
 # window is the specification's 5% of the 943 ps period, less 8 ps for the route and repair.
 top_eco = $(top_route) FLOW_VARIANT=eco CORNERS="slow typ fast" ECO_SOURCE=base \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
   ECO_CLOCK_BYPASS=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock.list \
   ECO_CLOCK_MOVE=$(CURDIR)/$(BUILD)/$(top)/results/asap7/$(top)/eco/eco_clock_move.list \
-  ECO_CLOCK_DRIVER=BUFx16f_ASAP7_75t_SL
+  ECO_CLOCK_DRIVER=BUFx16f_ASAP7_75t_SL ECO_CLOCK_SLEW_TARGET_PS=295 ECO_CLOCK_EDIT_HOLD_PS=28
 top_port_skew = $(top_route) FLOW_VARIANT=eco CORNERS=fast ECO_SOURCE=base \
   ECO_PORT_SKEW_PS=47.15 ECO_PORT_SKEW_MARGIN_PS=8 ECO_PORT_SKEW_REACH_UM=40
 $(eval $(call stamp,$(top),eco,flow/lib/eco.tcl flow/lib/clock_hold.tcl $(eco_scripts) flow/lib/supplies.tcl \

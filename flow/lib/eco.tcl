@@ -64,6 +64,9 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Clock nets whose pins or driver the ECO changes (CLOCK EDITS AND HOLD below).
+set edited_clock_nets {}
+
 # CLOCK BYPASS
 # The top's ECO bypasses the delay buffers that flow/biotite_ide/port_skew.tcl lists, to bring
 # its late port registers back within the clock check's window: each buffer's one load moves to
@@ -94,6 +97,7 @@ if {[info exists ::env(ECO_CLOCK_BYPASS)]} {
     set load [lindex $loads 0]
     $load disconnect
     $load connect $in_net
+    lappend edited_clock_nets $in_net
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
     puts $report "bypassed_clock_buffer $name [[$load getInst] getName]"
@@ -127,32 +131,64 @@ if {[info exists ::env(ECO_CLOCK_MOVE)]} {
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
+    lappend edited_clock_nets $old_net $net
     puts $report "moved_clock_pin $register/$mterm [$old_net getName] [$net getName]"
   }
   report_timing_state $report moved
 }
 
 # CLOCK NET SLEW
-# The repair below holds the tree's cells, so it cannot mend a clock pin over its slew limit.
-# On R8 one was: wire6903/A, 331.2 ps at SS against 320 ps, at the end of 190 um of wire from
-# clkbuf_4_8_0_clk_regs, a BUFx8. The top's ECO therefore gives the driver of each clock net
-# with a pin over its limit, where that driver is a buffer, the master ECO_CLOCK_DRIVER, the
-# strongest that the tree's wire repair uses (BUFx16f_ASAP7_75t_SL: 309.8 ps on R8, read with
-# sign-off's SS parasitics; BUFx24_ASAP7_75t_L gives 308.1 ps, BUFx8_ASAP7_75t_SL 325.3 ps).
-# The wire dominates that slew, so a stronger driver does little more. The driver's pins move,
-# so its nets are routed again below; a clock pin still over its limit stays for sign-off to
-# read, and is listed here.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 3
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
-      lappend pins $name
+# The repair below holds the tree's cells, so it cannot mend a clock pin near its slew limit.
+# On R8 one was over it: wire6903/A, 331.2 ps at SS against 320 ps, at the end of 190 um of
+# wire from clkbuf_4_8_0_clk_regs, a BUFx8. E16 gave that driver the master ECO_CLOCK_DRIVER
+# (BUFx16f_ASAP7_75t_SL, the strongest that the tree's wire repair uses), which read 309.8 ps on
+# R8's wires; the larger cell was legalized off its site, its net was routed again, and the new
+# wire read 323.3 ps at sign-off. The wire dominates that slew, and a rerouted clock net came
+# out 13.5 ps slower than the repair read it, so a clock pin passes here only at
+# ECO_CLOCK_SLEW_TARGET_PS (25 ps under the limit). The driver of each clock net with a pin over
+# the target, where that driver is a buffer, first takes the master ECO_CLOCK_DRIVER. A pin
+# still over the target is then fed by a new ECO_CLOCK_DRIVER that drives the far half of the
+# net's loads from the midpoint between the driver and their centre, which halves both wires.
+# A net whose pins or driver change is routed again below; until then it is estimated from its
+# placement with the platform's clock wire resistance, which is above the routed wires'.
+est::set_parasitics_src placement
+proc clock_slew_over {target} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $target} {
+        lappend over [list $iterm $name $slew]
+      }
     }
   }
+  return $over
+}
+# get_pins with a whole list of the top's names found only some of them; one name at a time
+# finds each.
+proc pins_of_names {names} {
+  set pins {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco.tcl: no pin $name"
+    }
+    lappend pins {*}$pin
+  }
   return $pins
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 set firm_again {}
 if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
@@ -160,40 +196,135 @@ if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
   if {$driver_master eq "NULL"} {
     error "eco.tcl: master $::env(ECO_CLOCK_DRIVER) not found"
   }
-  foreach name [slew_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    foreach other [$net getITerms] {
-      if {![$other isOutputSignal]} continue
-      set driver [$other getInst]
-      set old [[$driver getMaster] getName]
-      if {[regexp {^BUF} $old] && $old ne [$driver_master getName]} {
-        $driver swapMaster $driver_master
-        # The tree's cells are FIRM, which the legalizer leaves where they are; the larger
-        # cell must be free to move, and is FIRM again after the legalization.
-        if {[$driver getPlacementStatus] eq "FIRM"} {
-          $driver setPlacementStatus PLACED
-          lappend firm_again $driver
-        }
-        puts $report "clock_driver_resized [$driver getName] $old [$driver_master getName] for $name"
+  set target $::env(ECO_CLOCK_SLEW_TARGET_PS)
+  foreach entry [clock_slew_over $target] {
+    lassign $entry iterm name slew
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set old [[$inst getMaster] getName]
+    if {[regexp {^BUF} $old] && $old ne [$driver_master getName]} {
+      $inst swapMaster $driver_master
+      # The tree's cells are FIRM, which the legalizer leaves where they are; the larger
+      # cell must be free to move, and is FIRM again after the legalization.
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend firm_again $inst
       }
+      lappend edited_clock_nets [$iterm getNet]
+      puts $report [format "clock_driver_resized %s %s %s for %s at %.1f ps" [$inst getName] $old \
+        [$driver_master getName] $name $slew]
     }
   }
-  foreach name [slew_violators] {
-    puts $report "slew_violation_after_clock_resize $name"
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  set split_nets {}
+  foreach entry [clock_slew_over $target] {
+    lassign $entry iterm name slew
+    set net [$iterm getNet]
+    if {[lsearch -exact $split_nets [$net getName]] >= 0} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      puts $report [format "clock_slew_unmended %s %.1f ps (no buffer drives it)" $name $slew]
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    set reach 0
+    set block_load 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+      lassign [$load getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend loads [list $load $x $y $distance]
+      set reach [expr {max($reach, $distance)}]
+    }
+    # A net that clocks a partition or a memory sets that macro's latency, which the tree was
+    # balanced to: it is left for sign-off to read.
+    if {$block_load} {
+      puts $report [format "clock_slew_unmended %s %.1f ps (the net clocks a macro)" $name $slew]
+      continue
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load load_iterm x y distance
+      if {$distance >= 0.5 * $reach} {
+        lappend far "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set x [expr {($driver_x + $sum_x / double([llength $far])) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / double([llength $far])) / 2.0 / $dbu}]
+    incr split
+    lappend split_nets [$net getName]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DRIVER) -load_pins [pins_of_names $far] \
+      -location [list $x $y] -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
+    set new_net [$block findNet eco_clock_split_net_$split]
+    $new_net setSigType CLOCK
+    lappend edited_clock_nets $net $new_net
+    puts $report [format "clock_net_split %s at %.1f ps: eco_clock_split_%d at %.1f %.1f um drives %d of %d loads" \
+      [$net getName] $slew $split $x $y [llength $far] [llength $loads]]
+  }
+  foreach entry [clock_slew_over $target] {
+    lassign $entry iterm name slew
+    puts $report [format "clock_slew_over_target %s %.1f ps" $name $slew]
   }
   report_timing_state $report clock_slew
 }
 
+# CLOCK EDITS AND HOLD
+# A register below a clock net that changed above is clocked at a time that the repair reads
+# from estimated wires, and the route then sets. On E16 the hold repair read +10.0 ps on the
+# paths from u_lane3 into u_keystream_return's registers below the resized driver, and they
+# read -3.5 ps at FF once that net was routed again. The clock pins below every edited clock
+# net carry ECO_CLOCK_EDIT_HOLD_PS of hold uncertainty while the hold repair runs, in place of
+# the constraint's 8 ps, and the written constraints keep the constraint's own.
+proc clock_pins_below {nets} {
+  set pins {}
+  set front $nets
+  set seen [dict create]
+  for {set index 0} {$index < [llength $front]} {incr index} {
+    set net [lindex $front $index]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend front [$out getNet]
+          }
+        }
+      } else {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
 est::set_parasitics_src placement
 source $::env(PROJECT_DIR)/flow/lib/clock_hold.tcl
 hold_clock_cells 1
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+set edited_clock_pins {}
+if {[llength $edited_clock_nets] && [info exists ::env(ECO_CLOCK_EDIT_HOLD_PS)]} {
+  set edited_clock_pins [pins_of_names [clock_pins_below $edited_clock_nets]]
+  set_clock_uncertainty -hold $::env(ECO_CLOCK_EDIT_HOLD_PS) $edited_clock_pins
+  puts $report "clock_edit_hold_pins [llength $edited_clock_pins]"
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[llength $edited_clock_pins]} {
+  unset_clock_uncertainty -hold $edited_clock_pins
+}
 hold_clock_cells 0
 report_timing_state $report repaired
 report_check_types -max_slew -max_capacitance -digits 1 > $::env(REPORTS_DIR)/eco_repaired_drv.txt
