@@ -3,6 +3,9 @@ BUILD      := build
 THREADS    := 4
 PARTITIONS := cipher_lane ghash_unit
 CORNER_VIEWS := slow typ fast
+# The partitions' views limit the slew at their inputs, which they are written for
+# (flow/lib/view_limits.tcl).
+VIEW_INPUT_SLEW_PS := 80
 
 # The platform assigns DONT_USE_CELLS itself, so only the command line can extend it. DFFHQx4
 # has no scan twin, so synthesis must map to DFFHQN.
@@ -112,19 +115,19 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/fill.done $(BUILD)/$(1)/final.inputs
 	$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/lib/report.tcl STAGE=final
 	touch $$@
 
-$(eval $(call stamp,$(1),abstract,flow/lib/abstract.tcl))
+$(eval $(call stamp,$(1),abstract,flow/lib/abstract.tcl flow/lib/view_limits.tcl,$(VIEW_INPUT_SLEW_PS)))
 $(BUILD)/$(1)/abstract.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/abstract.inputs
 	$(foreach corner,$(CORNER_VIEWS),$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
-	  CORNERS=$(corner) VIEW_SOURCE=3_place TIMING_VIEW=1 &&) true
+	  CORNERS=$(corner) VIEW_SOURCE=3_place TIMING_VIEW=1 VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) &&) true
 	touch $$@
 
 # The top's clock tree and routing read the routed block, with its extracted wires and built
 # tree, from views of their own in final/. Synthesis and placement of the top, and CI, read the
 # placed views above.
-$(eval $(call stamp,$(1),views,flow/lib/views.tcl))
+$(eval $(call stamp,$(1),views,flow/lib/views.tcl flow/lib/view_limits.tcl,$(VIEW_INPUT_SLEW_PS)))
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.inputs
 	$(foreach corner,$(CORNER_VIEWS),$(call orfs,$(1)) do-script SCRIPT=$(CURDIR)/flow/lib/views.tcl \
-	  CORNERS=$(corner) TIMING_VIEW=1 &&) true
+	  CORNERS=$(corner) TIMING_VIEW=1 VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) &&) true
 	touch $$@
 
 # The picture is drawn by KLayout from the database's boxes, because the GUI here writes no image.

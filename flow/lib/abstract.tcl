@@ -12,6 +12,8 @@ set corner $::env(CORNERS)
 set name [dict get {slow SS typ TT fast FF} $corner]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$name.lib
+source $::env(PROJECT_DIR)/flow/lib/view_limits.tcl
+limit_input_slew $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$name.lib $::env(VIEW_INPUT_SLEW_PS)
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

@@ -16,6 +16,8 @@ set folder $::env(RESULTS_DIR)/final
 file mkdir $folder
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $folder/$::env(DESIGN_NAME)_$name.lib
+source $::env(PROJECT_DIR)/flow/lib/view_limits.tcl
+limit_input_slew $folder/$::env(DESIGN_NAME)_$name.lib $::env(VIEW_INPUT_SLEW_PS)
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
 }
