@@ -7,10 +7,11 @@ It comes in two revisions: the base, with today's port budgets, and ``north``, w
 channel on the north edge and the link layer's tighter budgets. These notes give what the chip
 top needs to place, connect, time and test it.
 
-The base on the RTL of 5408039 has no signed-off layout yet. E15, the last signed-off layout,
-is of af95aaa's RTL, before the scheduler change, and its figures below show what the flow
-reached there. E16, the timing ECO of the top on 5408039, is routed and fails sign-off on
-hold at FF (-3.5 ps on two endpoints) and on one clock pin's slew (323.3 ps against 320 ps).
+The base on the frozen RTL of c1ba21d has no signed-off layout yet, and no routed one. E15,
+the last signed-off layout, is of af95aaa's RTL, before the scheduler change, and its figures
+below show what the flow reached there. E16, the timing ECO of the top on 5408039, is routed
+and fails sign-off on hold at FF (-3.5 ps on two endpoints) and on one clock pin's slew
+(323.3 ps against 320 ps).
 The revision ``north`` has no signed-off layout yet. The figures below are
 E15's unless a line says otherwise, and the README lists what is open.
 
@@ -37,7 +38,7 @@ folder              files                                 notes
 ==================  ====================================  ======================================
 
 The base's hand-off was built from E15 and read back (HANDOFF CHECK PASS, 3 minutes); E15's
-views are of af95aaa's RTL, not of the frozen RTL of 5408039. The Makefile builds the hand-off
+views are of af95aaa's RTL, not of the frozen RTL of c1ba21d. The Makefile builds the hand-off
 from the timing ECO's layout, the flow variant ``eco``. ``north``'s has not been built.
 
 The project's SDCs take the port budgets from the mean clock arrival at the registers, with
@@ -153,10 +154,10 @@ Scan
 Every flop but the reset synchronizer's is on a chain, 56 chains in all: 22 of the top, six in
 each lane (502) and ten in GHASH (536 or 537), numbered as in the interface note. The top's
 12,516 scan flops filled its earlier 20 chains to 625 or 626 flops, over the plan's limit of
-600, so the top has two more scan inputs and two more scan outputs; an even split gives 568 or 569 flops a
-chain, which no layout of this RTL has measured yet. E15, of af95aaa's RTL, has 54 chains (20
-of the top, 546 or 547 flops). Shift runs at the 10 ns clock with ``scan_en`` high; the scan flops have only an inverted
-output, so each chain inverts. A shift simulation through every chain passes on E15's final
+600, so the top has two more scan inputs and two more scan outputs; an even split gives 568
+or 569 flops a chain, which no layout of this RTL has measured yet. E15, of af95aaa's RTL, has
+54 chains (20 of the top, 546 or 547 flops). Shift runs at the 10 ns clock with ``scan_en``
+high; the scan flops have only an inverted output, so each chain inverts. A shift simulation through every chain passes on E15's final
 netlists (S10).
 
 Estimates and open items

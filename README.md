@@ -18,19 +18,21 @@ for the chip team doc/integration.rst, and the run records are in runs/.
 
 ## Status
 
-The RTL is frozen at 5408039 (runs/rtl_freeze.rst). The top's scheduler and job generator
+The RTL is frozen at c1ba21d (runs/rtl_freeze.rst). The top's scheduler and job generator
 changed after the first freeze (af95aaa), because the top bench found loads within the
 interface note under which that RTL missed the throughput requirement (long batches, a key
 install in the stream, a descriptor burst) and the preparation time; with a job queue in
 front of the job generator, keystream rows taken per job and a new job priority, every one of
-them passes (runs/job_queue_change.rst). The partitions' RTL did not change. The top on the
-new RTL is placed (T22), routed with no overflow and no marker (C13, R8), and its timing ECO
+them passes (runs/job_queue_change.rst). The partitions' RTL did not change. c1ba21d, the last change, adds no logic and gives the top
+22 scan chains (`scan_in` and `scan_out` of 56 bits); no layout of it is routed yet. The top on
+5408039, the RTL before it, is placed (T22), routed with no overflow and no marker (C13, R8), and its timing ECO
 E16 (f821fa2 and this record's commit) is routed with no marker in its last round. E16's
 sign-off fails on hold at FF (-3.5 ps on two of 27,080 endpoints), one clock slew pin
 (323.3 ps against 320) and, under the configuration of that run, one reset crossing in the
 shift mode, whose entry now names both modes; every other check that it ran passes, port skew
 among them. Its scan shift passes through all 54 chains, but the top's 20 chains hold 625 or
-626 flops against the limit of 600 (S11). Every other routed top named below (R5 to R7, E13 to
+626 flops against the limit of 600 (S11); c1ba21d gives the top 22 chains of 568 or 569 flops,
+which no layout has measured yet. Every other routed top named below (R5 to R7, E13 to
 E15, N1 to N5) is of af95aaa's RTL. The revision `north` has no signed-off layout, and no single `make
 signoff` run from a clean checkout has reached the end, so the block is not released.
 
@@ -74,11 +76,11 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, 1-flit batches, LD change at every batch | at most 4,000 cycles per 1,000 flits | 4,000 with descriptors at the flit rate, with the queue kept full and with descriptors 3 cycles apart (4,292 on the frozen RTL) | bench `test=workload`, `make throughput-checks` on 0ae1ae8 |
-| flits that wait for keystream (41-cycle lead) | 0 | 0 in every workload, burst and long-batch run (303 on the frozen RTL under the descriptor burst) | bench `test=workload` and `test=long` on 0ae1ae8 |
-| throughput, batches of 48 to 64 flits, 2 or 16 LDs, E = 16 or 64 | at most 4,000 cycles per 1,000 flits, no late flit | 4,000 and no late flit in all seven rows (frozen RTL: up to 5,568 and 1,041 late) | bench `test=long`, `make throughput-loads` on 0ae1ae8 (runs/job_queue_change.rst) |
-| throughput with a key install in the stream | 4,000 plus the preparation's GHASH stop (27 cycles, 7 slots) and the install's own slot: 4,032 | 4,032 at install points 100 to 2,500 except 598 and 599, where the KEY_SWITCH comes right behind the install (4,035 and 4,039, misses); with a STATUS right behind the install 4,043 to 4,052, with a second KEY_INSTALL 4,063 to 4,072 (frozen RTL, install alone: 4,295 and 4,552) | bench `test=install` on 0ae1ae8; runs/config_wait.rst on 3d14b28 |
-| preparation time beside 64-flit batches | ready within 200 cycles | read ready 77 cycles after the install's response (frozen RTL: not ready after 270) | bench `test=install` on 0ae1ae8 |
+| throughput, 1-flit batches, LD change at every batch | at most 4,000 cycles per 1,000 flits | 4,000 with descriptors at the flit rate, with the queue kept full and with descriptors 3 cycles apart (4,292 on af95aaa's RTL) | bench `test=workload`, `make throughput-checks` on 0ae1ae8 |
+| flits that wait for keystream (41-cycle lead) | 0 | 0 in every workload, burst and long-batch run (303 on af95aaa's RTL under the descriptor burst) | bench `test=workload` and `test=long` on 0ae1ae8 |
+| throughput, batches of 48 to 64 flits, 2 or 16 LDs, E = 16 or 64 | at most 4,000 cycles per 1,000 flits, no late flit | 4,000 and no late flit in all seven rows (af95aaa's RTL: up to 5,568 and 1,041 late) | bench `test=long`, `make throughput-loads` on 0ae1ae8 (runs/job_queue_change.rst) |
+| throughput with a key install in the stream | 4,000 plus the preparation's GHASH stop (27 cycles, 7 slots) and the install's own slot: 4,032 | 4,032 at install points 100 to 2,500 except 598 and 599, where the KEY_SWITCH comes right behind the install (4,035 and 4,039, misses); with a STATUS right behind the install 4,043 to 4,052, with a second KEY_INSTALL 4,063 to 4,072 (af95aaa's RTL, install alone: 4,295 and 4,552) | bench `test=install` on 0ae1ae8; runs/config_wait.rst on 3d14b28 |
+| preparation time beside 64-flit batches | ready within 200 cycles | read ready 77 cycles after the install's response (af95aaa's RTL: not ready after 270) | bench `test=install` on 0ae1ae8 |
 | bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80% on the job queue RTL, lane 90% and 95%, GHASH 100% and 90%; top survivors 1, 12, 15, 94 and 96 proved equivalent and 100 checked by SBY, 91 and 100 listed as timing only, 0 caught by the credits run | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 2` with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
@@ -119,7 +121,7 @@ Closed:
 - Murphi models of the messages and of the scheduler's counter pipeline (`make model`), the
   Python reference model (model/), checked against the FIPS-197 AES-256 example and the
   AES-256 GCM test cases of McGrew and Viega.
-- Full-size RTL of every level, frozen at 5408039 (the partitions' since af95aaa); self-checking benches at every level with
+- Full-size RTL of every level, frozen at c1ba21d (the partitions' since af95aaa); self-checking benches at every level with
   100% line and branch coverage and the mutant scores above; all 13 survivors that change a
   specified cycle proved equivalent (`make mutant-proofs`, each proof with a bad patch that must fail).
 - The top's RTL assertions wait for a reset of the specified minimum length (827b5cb), so a run
@@ -171,9 +173,9 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   for 309.8 ps on R8's wires, and the rerouted wire came out slower). Both need another ECO
   pass. Port skew, which failed on R8 at 60.0 ps, passes on E16 (runs/job_queue_change.rst,
   E16). Every signed-off top figure in the table is of af95aaa's RTL.
-- The top's scan chains on 5408039 hold 625 or 626 flops against the limit of 600 (S11): the
-  job queue raised the top's flops from 10,930 to 12,516, and more chains need more scan ports
-  than the interface note's 20 for the top.
+- The top's scan chains: c1ba21d gives the top 22 chains of 568 or 569 flops, which no layout
+  has measured yet (on 5408039 the top's 20 chains held 625 or 626 flops against the limit of
+  600, S11).
 - The revision north on E16 was started (its repair: setup +10.6 ps, hold +10.0 ps, 546 pins
   moved, 3,299 nets to route; round 1 of its route left 271 markers) and had not finished when
   this record was written; it inherits E16's clock slew pin, which north may not mend (no
