@@ -230,7 +230,6 @@ if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set loads {}
-    set reach 0
     set block_load 0
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
@@ -240,7 +239,6 @@ if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
       lassign [$load getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       lappend loads [list $load $x $y $distance]
-      set reach [expr {max($reach, $distance)}]
     }
     # A net that clocks a partition or a memory sets that macro's latency, which the tree was
     # balanced to: it is left for sign-off to read.
@@ -248,28 +246,43 @@ if {[info exists ::env(ECO_CLOCK_DRIVER)]} {
       puts $report [format "clock_slew_unmended %s %.1f ps (the net clocks a macro)" $name $slew]
       continue
     }
+    # The far half of the loads by count: a split that moved every load would only put a buffer
+    # in series (the first trial on GHASH's routed database chained twelve that way).
+    if {[llength $loads] < 2} {
+      puts $report [format "clock_slew_unmended %s %.1f ps (one load)" $name $slew]
+      continue
+    }
     set far {}
+    set far_iterms {}
     set sum_x 0
     set sum_y 0
-    foreach load $loads {
+    foreach load [lrange [lsort -real -decreasing -index 3 $loads] 0 [expr {[llength $loads] / 2 - 1}]] {
       lassign $load load_iterm x y distance
-      if {$distance >= 0.5 * $reach} {
-        lappend far "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
+      lappend far "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"
+      lappend far_iterms $load_iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
     set x [expr {($driver_x + $sum_x / double([llength $far])) / 2.0 / $dbu}]
     set y [expr {($driver_y + $sum_y / double([llength $far])) / 2.0 / $dbu}]
     incr split
     lappend split_nets [$net getName]
+    # insert_buffer takes the names as stems and adds a number of its own, so the new net and
+    # buffer are found from a moved load.
     insert_buffer -buffer_cell $::env(ECO_CLOCK_DRIVER) -load_pins [pins_of_names $far] \
-      -location [list $x $y] -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
-    set new_net [$block findNet eco_clock_split_net_$split]
+      -location [list $x $y] -buffer_name eco_clock_split -net_name eco_clock_split_net
+    set new_net [[lindex $far_iterms 0] getNet]
+    set new_driver [net_driver $new_net]
+    if {$new_net eq "NULL" || $new_net eq $net || $new_driver eq "NULL"} {
+      error "eco.tcl: no new buffer in front of the far loads of [$net getName]"
+    }
     $new_net setSigType CLOCK
+    # Each net is split once: a pin of either half that is still over is reported below.
+    lappend split_nets [$new_net getName]
     lappend edited_clock_nets $net $new_net
-    puts $report [format "clock_net_split %s at %.1f ps: eco_clock_split_%d at %.1f %.1f um drives %d of %d loads" \
-      [$net getName] $slew $split $x $y [llength $far] [llength $loads]]
+    puts $report [format "clock_net_split %s at %.1f ps: %s at %.1f %.1f um drives %d of %d loads" \
+      [$net getName] $slew [[$new_driver getInst] getName] $x $y [llength $far] [llength $loads]]
+    flush $report
   }
   foreach entry [clock_slew_over $target] {
     lassign $entry iterm name slew
