@@ -155,7 +155,8 @@ Every flop but the reset synchronizer's is on a chain, 56 chains in all: 22 of t
 each lane (502) and ten in GHASH (536 or 537), numbered as in the interface note. The top's
 12,516 scan flops filled its earlier 20 chains to 625 or 626 flops, over the plan's limit of
 600, so the top has two more scan inputs and two more scan outputs; an even split gives 568
-or 569 flops a chain, which no layout of this RTL has measured yet. E15, of af95aaa's RTL, has
+or 569 flops a chain, which the scan shift measured on the top's placement T24 (S12); no final
+netlist of this RTL has been built yet. E15, of af95aaa's RTL, has
 54 chains (20 of the top, 546 or 547 flops). Shift runs at the 10 ns clock with ``scan_en``
 high; the scan flops have only an inverted output, so each chain inverts. A shift simulation through every chain passes on E15's final
 netlists (S10).

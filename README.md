@@ -23,24 +23,35 @@ changed after the first freeze (af95aaa), because the top bench found loads with
 interface note under which that RTL missed the throughput requirement (long batches, a key
 install in the stream, a descriptor burst) and the preparation time; with a job queue in
 front of the job generator, keystream rows taken per job and a new job priority, every one of
-them passes (runs/job_queue_change.rst). The partitions' RTL did not change. c1ba21d, the last change, adds no logic and gives the top
-22 scan chains (`scan_in` and `scan_out` of 56 bits); no layout of it is routed yet. The top on
-5408039, the RTL before it, is placed (T22), routed with no overflow and no marker (C13, R8), and its timing ECO
-E16 (f821fa2 and this record's commit) is routed with no marker in its last round. E16's
+them passes (runs/job_queue_change.rst). The partitions' RTL did not change. c1ba21d, the last
+change, adds no logic and gives the top 22 scan chains (`scan_in` and `scan_out` of 56 bits).
+
+**The base on c1ba21d is not signed off, and no layout of c1ba21d is routed.** The last
+finished, signed-off top is E15, of af95aaa's RTL, which has the three throughput and
+preparation faults that the job queue mends. On c1ba21d the top is placed (T24: -5.2 ps,
+TNS -38.5 ps, hold +0.4 ps, 47,920 cells) and its scan shift on that placement passes with
+22 top chains of 568 or 569 flops (S12); GHASH is rebuilt and signed off again (G14), and the
+lane's rebuild (L19) was in its detailed route when this status was written
+(runs/layout_c1ba21d.rst). The flow's mends for E16's misses (more hold uncertainty on the
+top's captures of partition outputs in the global route's repair, the partitions' 80 ps input
+slew limit, the ECO's clock-slew target, split and hold uncertainty below edited clock nets)
+have not run in a routed layout; the ECO's clock code has run once, on GHASH's routed database
+at a trial target, which found three faults in its split, mended in a0c7466.
+
+The top on 5408039, the RTL before the freeze, is placed (T22), routed with no overflow and no
+marker (C13, R8), and its timing ECO E16 is routed with no marker in its last round. E16's
 sign-off fails on hold at FF (-3.5 ps on two of 27,080 endpoints), one clock slew pin
 (323.3 ps against 320) and, under the configuration of that run, one reset crossing in the
 shift mode, whose entry now names both modes; every other check that it ran passes, port skew
-among them. Its scan shift passes through all 54 chains, but the top's 20 chains hold 625 or
-626 flops against the limit of 600 (S11); c1ba21d gives the top 22 chains of 568 or 569 flops,
-which no layout has measured yet. Every other routed top named below (R5 to R7, E13 to
-E15, N1 to N5) is of af95aaa's RTL. The revision `north` has no signed-off layout, and no single `make
-signoff` run from a clean checkout has reached the end, so the block is not released.
+among them. Every other routed top named below (R5 to R7, E13 to E15, N1 to N5) is of
+af95aaa's RTL. The revision `north` has no signed-off layout, and no single `make signoff` run
+from a clean checkout has reached the end, so the block is not released.
 
-- This session's machine (a fourth, with an empty build folder) rebuilt GHASH (G13) from
-  0ae1ae8's scripts; its timing equals G9's (setup +26.5 ps, hold +4.7 ps at the flow's final
-  report), but its final netlist and DEF differ from G9's byte for byte. The lane (L18, 2 h 35
-  min) likewise has L13's figures and other bytes. Both sign off again with `scan_en` timed in
-  the shift mode (G13: SIGNOFF PASS, 28 checks; L18: 27 checks).
+- This session's machine (a fifth, with an empty build folder) rebuilt GHASH (G14) from
+  d9df3a1's scripts byte for byte as G13 (`6_final.v` and `6_final.def`), and its sign-off
+  passes again (28 checks). The lane took longer here: its detailed route was still in its
+  third iteration 3 h 10 min after it began (L18 on the machine before: 2 h 35 min from
+  synthesis to views).
 - E15 (af95aaa's RTL) signed off with `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps
   at SS, hold +17.5, +10.5 and +0.6 ps at SS, TT and FF, port skew 40.0 ps, IR drop 1.62%.
   Those figures show what the flow reached on the old RTL; they are not the new design's.
@@ -49,7 +60,9 @@ signoff` run from a clean checkout has reached the end, so the block is not rele
   final-layout checks and flat timing on north with north's own SDCs, which have not run on a
   routed north yet.
 
-Figures are from the runs named in the last column (records in runs/). The RTL was first
+Figures are from the runs named in the last column (records in runs/). T23 is of c1ba21d on
+the scripts of d718f62; T24, S12, G14 and its sign-off on those of d9df3a1; the trial of the
+ECO's clock code on a0c7466 (runs/layout_c1ba21d.rst). The RTL was first
 frozen at commit af95aaa (runs/rtl_freeze.rst); 827b5cb arms the top's assertions after a reset in
 simulation-only code, and 8bd2d5b and 0ae1ae8 change the top's scheduler and job generator
 (runs/job_queue_change.rst), on which T21, G13 and the bench figures marked 0ae1ae8 were run;
@@ -84,7 +97,7 @@ estimates.
 | bench, coverage, mutants at every level | pass; 90% lines and branches; 85% and 70% of mutants | pass; 100% and 100%; top 90% and 80% on the job queue RTL, lane 90% and 95%, GHASH 100% and 90%; top survivors 1, 12, 15, 94 and 96 proved equivalent and 100 checked by SBY, 91 and 100 listed as timing only, 0 caught by the credits run | runs/function_checks.rst (top: `--only lock,design,bench,coverage,mutants -j 2` with the benches of this landing) |
 | `cipher_lane` placed timing at 943 ps | worst slack no worse than -47 ps | -1.7 ps (TNS -6.9 ps), hold -0.5 ps | L9 |
 | `ghash_unit` placed timing | worst slack no worse than -47 ps | +29.6 ps, hold -0.1 ps | G5 |
-| `biotite_ide` placed timing | worst slack no worse than -47 ps | -37.5 ps (TNS -444.0 ps), hold +0.7 ps, 46,203 cells, on 5408039 (T21 on 0ae1ae8: -2.9 ps) | T22, T21 (runs/job_queue_change.rst) |
+| `biotite_ide` placed timing | worst slack no worse than -47 ps | -5.2 ps (TNS -38.5 ps), hold +0.4 ps, 47,920 cells, on c1ba21d (T23 on d718f62's scripts: -3.6 ps; T22 on 5408039: -37.5 ps) | T24, T23 (runs/layout_c1ba21d.rst), T22 |
 | `biotite_ide` global route | no overflow | none after the tree's levelling and repair there, 19.6% of resources, on 5408039 | C13 (runs/job_queue_change.rst) |
 | `biotite_ide` timing at the global route and detailed route | on the way to SIGNOFF PASS | C13 at the global route: setup -3.0 ps, hold +0.9 ps, 56,710 cells; R8 routed with 0 markers, +13.9 ps setup and -13.5 ps hold after its final steps (flow reports, before the ECO), on 5408039 | C13, R8 (runs/job_queue_change.rst) |
 | `biotite_ide` timing at sign-off | SIGNOFF PASS | E16 (5408039): SIGNOFF FAIL, 26 passed, failed crossings (mended since), slack and electrical; setup +15.5 ps at SS, hold +15.2 ps at SS, +13.1 ps at TT and -3.5 ps at FF (2 of 27,080 endpoints, `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return`), one clock slew pin over (`wire6903/A`, 323.3 ps against 320); af95aaa's RTL: E15: SIGNOFF PASS; setup +19.9 ps at SS, hold +17.5 ps at SS, +10.5 ps at TT, +0.6 ps at FF, electrical checks pass; E14 and E13 alike; R7 (the base before its ECO): setup +15.2 ps, hold -16.9 ps at FF | E15, E14, R7 (runs/biotite_ide_eco.rst, runs/biotite_ide_final.rst) |
@@ -92,7 +105,7 @@ estimates.
 | revision `north` | SIGNOFF PASS, at most 10% of instances changed | N5 on E14: 546 pins on the north edge from 292.4 to 414.8 um, setup -4.7 ps (on `scan_out` paths, estimated) and hold +10.0 ps at its repair, 6,062 nets routed again; six route rounds end at 12 markers against clock trunk nets; no sign-off (N1 to N4 routed the moved nets from the base's guides) | N5, N1 (runs/biotite_ide_north.rst) |
 | hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode, each read back | base built from E16 and read back (HANDOFF CHECK PASS, 5 minutes; E16 is not signed off); before from E15 and read back (HANDOFF CHECK PASS), before from E14 and R6; the check fails on each of five damaged views; north's not built | `make handoff-biotite_ide` on E15 |
 | `biotite_ide` clock tree | balanced to the partitions' view latency, SRAMs on the register tree; registers on port paths within 5% of the period of the mean | E16's sign-off: mean arrivals 716.5, 554.2 and 460.5 ps at SS, TT and FF, port skew 29.1, 32.1 and 35.1 ps (R8 before its ECO: 60.0 ps at SS); af95aaa's RTL: E15's sign-off: mean arrivals 598.9, 465.5 and 388.5 ps at SS, TT and FF, port skew 40.0 ps, as E14's; E14 at FF: registers 360.2 to 440.6 ps around a mean of 388.5 ps, the 1,136 on port paths 362.1 to 425.7 ps (37.2 ps; sign-off's port skew 39.9 ps at SS, limit 47.15 ps; R7 51.9 ps at FF); at SS 559.0 to 643.8 ps, mean 598.9 ps | E15, E14 (sign-off's clock check; `make final-checks`) |
-| `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0 | G9 (runs/ghash_unit_signoff.rst) |
+| `ghash_unit` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +26.5 ps, hold +4.7 ps, IR drop 0.49% (limit 0.7%), DRC 0; again on G14 (28 checks) | G9 (runs/ghash_unit_signoff.rst), G14 |
 | `cipher_lane` whole sign-off, routed with GDS | SIGNOFF PASS | SIGNOFF PASS: setup +15.3 ps (363 cells swapped to SLVT on the routed database; L12 was -14.3 ps), hold +7.1 ps, IR drop 0.53%, DRC 0 | L13 (runs/cipher_lane_route.rst) |
 | round units per lane | 4 or 5, nearest 24,000 cells | 4 (56,676 cells; 5 give 68,298) | L3, L4 |
 | SLVT share | at most 32% of cells | lane 3.0%, GHASH 0.8%, top 4.1% | `make final-checks` on L15, G11 and R6 |
@@ -100,7 +113,7 @@ estimates.
 | top outline | rectangle 1.5:1, channels at most 10 um | 415.7 x 277.0 um, channels 2.1 to 2.4 um | top floorplan (runs/biotite_ide_floorplan.rst) |
 | pin sides | ingress and descriptors west, egress east | as specified, held by the floorplan and final checks | top floorplan |
 | routing layers | partitions M6, top M7 | set in the flow and held by the floorplan check | flow settings |
-| scan | full scan, chains of at most about 600 flops | on 5408039 the top's 20 chains hold 625 or 626 flops (12,516 flops): all 54 chains shift on E16's final netlist, and the check fails on the length (S11); on af95aaa's RTL top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlists with the partitions' (S10 on E15, S9 on E14, S8 on R6, S7 on R5), and before on T13's and T18's placements and the partitions' final netlists | S10, S9, S8, S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
+| scan | full scan, chains of at most about 600 flops | on c1ba21d the top's 22 chains hold 568 or 569 flops and all 56 chains shift on T24's placement (S12); no final netlist of c1ba21d yet; on 5408039 the top's 20 chains hold 625 or 626 flops (12,516 flops): all 54 chains shift on E16's final netlist, and the check fails on the length (S11); on af95aaa's RTL top 20 x 546 or 547, lane 6 x 502, GHASH 10 x 536 or 537; shift through all 54 chains passes on the top's final netlists with the partitions' (S10 on E15, S9 on E14, S8 on R6, S7 on R5), and before on T13's and T18's placements and the partitions' final netlists | S12 (runs/layout_c1ba21d.rst), S11, S10, S9, S8, S7, S5, S6, S1, S2 (runs/scan_and_fourstate.rst) |
 | four-state reset | no control output unknown after reset | passes | F3 and the run on af95aaa |
 | static IR drop | 2.5% a rail (1.8% top, 0.7% each partition) | GHASH 0.49%, lane 0.53%; top on E16 1.67% on VDD and 1.66% on VSS (sign-off, fed at the bumps); top 1.39% on VDD (worst at the register file `u_counters`) and 1.62% on VSS (at `u_ghash`), fed at its bump points (R6 read 2.71% and 2.61%) | G9, L12, R7, E13 (runs/biotite_ide_final.rst, runs/biotite_ide_ir.rst) |
 | top's own cells | at most 1.5 times the planned 32,000 | 38,192 synthesised on 0ae1ae8 (32,855 on af95aaa, 30,708 at E15's sign-off without buffers and ties) | top synthesis of T21; `signoff --only lock,size` on af95aaa |
@@ -165,25 +178,37 @@ Closed:
 
 Open (signoff/pending is empty; the top on the new RTL is not signed off):
 
-- The top on the RTL of 5408039: E16, the timing ECO of R8, fails sign-off on hold at FF
-  (-3.5 ps on `u_lane3/ks_data[57]` and `[60]` into `u_keystream_return.first_beat[3]`, a
-  direct wire from the lane's pin that the ECO's repair reported as met; its session loads the
-  partitions' three Liberty views together, which is the likely cause, not yet tested) and on
-  one clock slew pin (`wire6903/A`, 323.3 ps at SS against 320 ps: the ECO resized its driver
-  for 309.8 ps on R8's wires, and the rerouted wire came out slower). Both need another ECO
-  pass. Port skew, which failed on R8 at 60.0 ps, passes on E16 (runs/job_queue_change.rst,
-  E16). Every signed-off top figure in the table is of af95aaa's RTL.
-- The top's scan chains: c1ba21d gives the top 22 chains of 568 or 569 flops, which no layout
-  has measured yet (on 5408039 the top's 20 chains held 625 or 626 flops against the limit of
-  600, S11).
-- The revision north on E16 was started (its repair: setup +10.6 ps, hold +10.0 ps, 546 pins
-  moved, 3,299 nets to route; round 1 of its route left 271 markers) and had not finished when
-  this record was written; it inherits E16's clock slew pin, which north may not mend (no
-  clock cell resized). Its sign-off, count, scan shift, final-layout checks, flat timing and
+- The base on the frozen RTL of c1ba21d: placed (T24) and its scan shifted on the placement
+  (S12); its clock tree, global and detailed route, final steps, timing ECO, sign-off, flat
+  timing, final-layout checks, scan shift on the final netlist and hand-off have not run
+  (runs/layout_c1ba21d.rst). The lane's rebuild on this machine (L19) had not finished its
+  detailed route, and the top's tree waits for the lane's routed views.
+- E16's misses, on 5408039, and the flow's mends for them, none yet run in a routed layout:
+  hold at FF (-3.5 ps on `u_lane3/ks_data[57]` and `[60]` into
+  `u_keystream_return.first_beat[3]`, below the clock net whose driver the ECO resized, which
+  read 13.5 ps slower once rerouted; R8 before it read -13.5 ps on such paths, which the global
+  route's parasitics hid by overstating the partitions' clock feed by 25 ps): the global
+  route's repair now gives the top's captures of partition outputs 25 ps more hold
+  uncertainty, and the ECO 28 ps below every edited clock net; one clock slew pin
+  (`wire6903/A`, 323.3 ps at SS against 320 ps): the ECO now aims 25 ps under the limit and
+  splits a net still over it. Whether these causes are the ones mended can only be read on
+  the routed layout of c1ba21d. Port skew, which failed on R8 at 60.0 ps, passes on E16. Every
+  signed-off top figure in the table is of af95aaa's RTL.
+- The ECO's clock code ran once, on GHASH's routed database at a 40 ps trial target
+  (runs/layout_c1ba21d.rst): the route of split nets was not run, and its hold uncertainty
+  lies on every register below an edited net, so an edit near a tree root puts it on
+  thousands of registers (2,933 pins and 6,664 changed cells in the trial).
+- The top's scan chains on c1ba21d: 22 chains of 568 or 569 flops on T24's placement (S12);
+  not yet measured on a final netlist (on 5408039 the top's 20 chains held 625 or 626 flops
+  against the limit of 600, S11).
+- The revision north has no routed result on c1ba21d (a run on E16, of 5408039, was started
+  and not finished); its sign-off, count, scan shift, final-layout checks, flat timing and
   hand-off have not run on a routed north.
 - The project's flat timing on E16 (`make -j 2 flat-timing`) fails: func TT passes; func SS
-  setup -48.1 ps on `u_reset_sync.rst_sync_n` into `u_lane0/reset_n` (one endpoint, not
-  traced; sign-off, which times the lane by its Liberty view, passes setup at +15.5 ps); func
+  setup -48.1 ps on `u_reset_sync.rst_sync_n` into `u_lane0/reset_n` (one endpoint; the
+  lane's view times its input at the ideal slew of its SDC while the top drove it at 190 to
+  270 ps; the partitions' views now limit their input slew to 80 ps, which T24's repair meets
+  on all but one of 1,150 pins, at 80.3 ps, and which has not run in a routed layout); func
   FF hold -8.4 ps on 11 endpoints, the lane-to-top paths that sign-off misses by -3.5 ps. Make
   stopped after these, so the three shift-mode runs did not run. The final-layout checks pass
   on E16 and the hand-off was built from it and read back, though E16 is not signed off.
@@ -217,8 +242,9 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   15 to 17 minutes a run at two threads, six runs. On the replaced machine the lane alone took
   5 h 9 min (L17), so the run from a clean checkout spans sessions: the third rebuild has built
   and signed off GHASH and the lane, and built the top's placement and tree; its global route
-  was running at the stop. A build folder kept between sessions resumes it from the stages
-  built.
+  was running at the stop. On the fifth machine GHASH took 3 h 41 min to its views and the
+  lane's detailed route had not finished 3 h 10 min after it began (L19). A build folder kept
+  between sessions resumes it from the stages built.
   The top's tree waits for the lane's routed views only for the latency of the lane's own tree,
   which is known after the lane's tree stage; starting the top's tree from views of the lane's
   global route would overlap the two routes, and has not been tried.
