@@ -14,7 +14,7 @@ Runs
 run    level        what                                        WNS (ps)  TNS      hold    cells
 =====  ===========  ==========================================  ========  =======  ======  ======
 G14    ghash_unit   rebuild on d9df3a1, final, SIGNOFF PASS     +26.5     0.0      +4.7    34,351
-L19    cipher_lane  rebuild on d9df3a1, placed (route running)  -1.7      -6.9     -0.5    53,746
+L19    cipher_lane  rebuild on d9df3a1, final and views         +15.3     0.0      +7.1    57,235
 T23    biotite_ide  placement on d718f62's scripts              -3.6      -16.1    +0.7    46,200
 T24    biotite_ide  placement on d9df3a1's scripts              -5.2      -38.5    +0.4    47,920
 S12    biotite_ide  scan shift of T24's placement, pass
@@ -31,10 +31,11 @@ run signoff/ghash_unit.toml -j 3 --record`` gives ``SIGNOFF PASS ghash_unit: 28 
 trial on this machine it took 3 h 41 min from synthesis to views (its detailed route 2 h 38
 min).
 
-L19 is the lane's rebuild beside it, on the same scripts and four threads. Its placement equals
-L9's figures. Its detailed route started at the 79th minute and was in its third iteration
-(5,319 markers after the second) when this record was written, 3 h 10 min later; L18 took 2 h 35 min
-from synthesis to views on the machine before.
+L19 is the lane's rebuild beside it, on the same scripts and four threads: its final netlist
+and DEF are byte for byte L18's (``6_final.v`` 9043eced..., ``6_final.def`` c0a1e4c6...), the
+detailed route ends with 0 markers after five iterations, and the final report reads L18's
++15.3 ps and +7.1 ps. It took 5 h 43 min from synthesis to views, its detailed route 4 h 8 min
+(L18 on the machine before: 2 h 35 min in all). Its sign-off was not run on this machine.
 
 T23 placed the top on c1ba21d with the scripts of d718f62 on the machine before this one; only
 the figures above were kept, its reports went with that machine. T24 places it again from the
@@ -121,11 +122,20 @@ their slew once routed have not been seen. The trial edits far more of the tree 
 edited net, so an edit near a root puts it on thousands of registers and adds hold buffers to
 match (here 6,664 changed cells against E16's 398).
 
+A second trial at a 60 ps target ran the whole partition ECO (variant ``ecotrial``, the same
+command with ``ECO_CLOCK_SLEW_TARGET_PS=60``, then the hold list and the route rounds as
+``make eco-ghash_unit`` runs them, on four threads). Five tree drivers were resized
+(``clkbuf_0_state_z_clk`` and the four ``clkbuf_2_*_0_u_multiplier.stage1_clk``, BUFx8 and
+BUFx12 to BUFx16f) and no net needed a split; 721 clock pins carried 28 ps in the hold repair,
+which ended at setup +20.2 ps and hold +15.0 ps with 2,036 changed cells and 13,615 nets to
+route again. The route's first round was in its fourth pass (1,254 markers after its third)
+70 minutes after it began, when this record was written; its result was not seen.
+
 Not run
 -------
 
 The top's clock tree, global and detailed route and final steps on T24, its timing ECO, its
 sign-off, flat timing, final-layout checks, scan shift on the final netlist and hand-off; the
-revision north on the base of c1ba21d; the lane's route and sign-off on this machine. The
+revision north on the base of c1ba21d; the lane's sign-off on this machine. The
 global route's hold mend for partition outputs (d718f62: 1,548 capture clock pins of T23 with
 25 ps more hold uncertainty) has been probed on T23's placement only.

@@ -126,7 +126,7 @@ R8   biotite_ide  C13 routed, final (flow report)   13.9       0.0      -13.5   
 E16  biotite_ide  R8 timing ECO, final (flow)       15.5       0.0      -3.5              0    9494  57103
 S11  biotite_ide  scan shift of E16, chains > 600                                                    57112
 G14  ghash_unit   rebuild on d9df3a1, sign-off      26.5       0.0      4.7               0    5193  34351
-L19  cipher_lane  rebuild, placed, route running    -1.7       -6.9     -0.5                   6559  53746
+L19  cipher_lane  rebuild on d9df3a1, final         15.3       0.0      7.1               0    6899  57235
 T23  biotite_ide  placement on c1ba21d's RTL        -3.6       -16.1    0.7                          46200
 T24  biotite_ide  T23 with partition slew limits    -5.2       -38.5    0.4                    8435  47920
 S12  biotite_ide  scan shift of T24, pass                                                            47920
@@ -235,8 +235,8 @@ chains shift, and it fails because the top's 20 chains hold 625 or 626 flops aga
 project's limit of 600.
 G14, L19, T23, T24 and S12 are the layout of the frozen RTL of c1ba21d (layout_c1ba21d.rst).
 G14 rebuilds GHASH from the scripts of d9df3a1 on a fifth machine, byte for byte G13, and its
-sign-off passes again (28 checks). L19 is the lane's rebuild beside it, whose detailed route
-was still running. T23 is the top's placement on the scripts of d718f62, of which only the
+sign-off passes again (28 checks). L19 is the lane's rebuild beside it, byte for byte L18
+(its sign-off not run). T23 is the top's placement on the scripts of d718f62, of which only the
 figures were kept; T24 is the same on d9df3a1's, whose partition views limit their input slew
 to 80 ps. S12 is the scan shift of T24's placement: 22 top chains of 568 or 569 flops.
 G13 rebuilds GHASH on a fourth machine from the scripts of df56fb6 and signs it off (``signoff

@@ -31,12 +31,11 @@ finished, signed-off top is E15, of af95aaa's RTL, which has the three throughpu
 preparation faults that the job queue mends. On c1ba21d the top is placed (T24: -5.2 ps,
 TNS -38.5 ps, hold +0.4 ps, 47,920 cells) and its scan shift on that placement passes with
 22 top chains of 568 or 569 flops (S12); GHASH is rebuilt and signed off again (G14), and the
-lane's rebuild (L19) was in its detailed route when this status was written
-(runs/layout_c1ba21d.rst). The flow's mends for E16's misses (more hold uncertainty on the
+lane is rebuilt to its views (L19, not signed off on this machine) (runs/layout_c1ba21d.rst). The flow's mends for E16's misses (more hold uncertainty on the
 top's captures of partition outputs in the global route's repair, the partitions' 80 ps input
 slew limit, the ECO's clock-slew target, split and hold uncertainty below edited clock nets)
-have not run in a routed layout; the ECO's clock code has run once, on GHASH's routed database
-at a trial target, which found three faults in its split, mended in a0c7466.
+have not run in a routed layout; the ECO's clock code has run on GHASH's routed database at
+trial targets, where the first run found three faults in its split, mended in a0c7466.
 
 The top on 5408039, the RTL before the freeze, is placed (T22), routed with no overflow and no
 marker (C13, R8), and its timing ECO E16 is routed with no marker in its last round. E16's
@@ -49,9 +48,9 @@ from a clean checkout has reached the end, so the block is not released.
 
 - This session's machine (a fifth, with an empty build folder) rebuilt GHASH (G14) from
   d9df3a1's scripts byte for byte as G13 (`6_final.v` and `6_final.def`), and its sign-off
-  passes again (28 checks). The lane took longer here: its detailed route was still in its
-  third iteration 3 h 10 min after it began (L18 on the machine before: 2 h 35 min from
-  synthesis to views).
+  passes again (28 checks). The lane (L19) is likewise byte for byte L18, but took 5 h 43 min
+  from synthesis to views here (its detailed route 4 h 8 min; L18 on the machine before:
+  2 h 35 min in all).
 - E15 (af95aaa's RTL) signed off with `SIGNOFF PASS biotite_ide: 29 passed`: setup +19.9 ps
   at SS, hold +17.5, +10.5 and +0.6 ps at SS, TT and FF, port skew 40.0 ps, IR drop 1.62%.
   Those figures show what the flow reached on the old RTL; they are not the new design's.
@@ -181,8 +180,8 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
 - The base on the frozen RTL of c1ba21d: placed (T24) and its scan shifted on the placement
   (S12); its clock tree, global and detailed route, final steps, timing ECO, sign-off, flat
   timing, final-layout checks, scan shift on the final netlist and hand-off have not run
-  (runs/layout_c1ba21d.rst). The lane's rebuild on this machine (L19) had not finished its
-  detailed route, and the top's tree waits for the lane's routed views.
+  (runs/layout_c1ba21d.rst). Both partitions are routed again on this machine (G14, L19), so
+  the top's tree can start from their views.
 - E16's misses, on 5408039, and the flow's mends for them, none yet run in a routed layout:
   hold at FF (-3.5 ps on `u_lane3/ks_data[57]` and `[60]` into
   `u_keystream_return.first_beat[3]`, below the clock net whose driver the ECO resized, which
@@ -194,8 +193,9 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   splits a net still over it. Whether these causes are the ones mended can only be read on
   the routed layout of c1ba21d. Port skew, which failed on R8 at 60.0 ps, passes on E16. Every
   signed-off top figure in the table is of af95aaa's RTL.
-- The ECO's clock code ran once, on GHASH's routed database at a 40 ps trial target
-  (runs/layout_c1ba21d.rst): the route of split nets was not run, and its hold uncertainty
+- The ECO's clock code ran on GHASH's routed database at trial targets of 40 and 60 ps
+  (runs/layout_c1ba21d.rst): no split net has been routed, and the 60 ps trial's route was
+  unfinished at the stop, and its hold uncertainty
   lies on every register below an edited net, so an edit near a tree root puts it on
   thousands of registers (2,933 pins and 6,664 changed cells in the trial).
 - The top's scan chains on c1ba21d: 22 chains of 568 or 569 flops on T24's placement (S12);
@@ -243,7 +243,7 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   5 h 9 min (L17), so the run from a clean checkout spans sessions: the third rebuild has built
   and signed off GHASH and the lane, and built the top's placement and tree; its global route
   was running at the stop. On the fifth machine GHASH took 3 h 41 min to its views and the
-  lane's detailed route had not finished 3 h 10 min after it began (L19). A build folder kept
+  lane 5 h 43 min (G14, L19). A build folder kept
   between sessions resumes it from the stages built.
   The top's tree waits for the lane's routed views only for the latency of the lane's own tree,
   which is known after the lane's tree stage; starting the top's tree from views of the lane's
