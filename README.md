@@ -195,9 +195,9 @@ Open (signoff/pending is empty; the top on the new RTL is not signed off):
   signed-off top figure in the table is of af95aaa's RTL.
 - The ECO's clock code ran on GHASH's routed database at trial targets of 40 and 60 ps
   (runs/layout_c1ba21d.rst): no split net has been routed, and the 60 ps trial's route was
-  unfinished at the stop, and its hold uncertainty
-  lies on every register below an edited net, so an edit near a tree root puts it on
-  thousands of registers (2,933 pins and 6,664 changed cells in the trial).
+  unfinished at the stop. Its hold uncertainty lies on every register below an edited net,
+  so an edit near a tree root puts it on thousands of registers (2,933 pins and 6,664 changed
+  cells in the 40 ps trial).
 - The top's scan chains on c1ba21d: 22 chains of 568 or 569 flops on T24's placement (S12);
   not yet measured on a final netlist (on 5408039 the top's 20 chains held 625 or 626 flops
   against the limit of 600, S11).
